@@ -1,0 +1,258 @@
+Chroma staging block plan
+=========================
+
+The chroma staging block sits between the luma reconstruction cluster and the chroma intra engine of a six-lane
+wavefront VVC encoder (4K120, Main 10, 4:2:0, 128x128 CTUs, dual-tree intra). Each lane's chroma tree codes CTU ``n``
+while its luma tree codes CTU ``n+1``. For every lane the block keeps what the chroma engine needs about luma and about
+reconstructed chroma, and it answers the engine's fetches at one response per cycle with a fixed latency. It is built in
+ASAP7 at 1.188 GHz (841.75 ps) as six copies of one hardened partition, ``chroma_lane``, under a shared top,
+``chroma_stage``.
+
+The ports, registers and the behaviour seen at them are specified in the interface document (Chroma staging block
+interface). This plan gives the structure, the derived sizes and margins, the floorplan and the clocking.
+
+Levels
+------
+
+=========  =================  =============================================================  ==============
+level      module             contents                                                       planned cells
+=========  =================  =============================================================  ==============
+partition  ``chroma_lane``    one lane, 17 SRAM macros                                       24,000
+top        ``chroma_stage``   six lanes, register target, MBIST controller, resets, ring     10,000
+=========  =================  =============================================================  ==============
+
+Partition units
+---------------
+
+====================  =====================================================  ====================================
+unit                  job                                                    storage
+====================  =====================================================  ====================================
+``luma_ingest``       skid buffer, two beats per 8x8 block, header decode    flops
+``luma_downsample``   six-tap filter at ``DS_WIDTH`` samples per cycle,      flops (left luma column per block
+                      three-tap filter of luma row 127 for the ring          row)
+``dsy_store``         two CTU banks of dsY, one 4x4 block per word           10 x ``fakeram7_256x32``
+``mode_store``        luma modes of two CTUs for the DM, merge buffer        1 x ``fakeram_256x64``
+``above_store``       the above CTU row across the picture                   4 x ``fakeram_256x64``
+``edge_store``        row and column buffer of the current chroma CTU,       2 x ``fakeregfile_32x46``
+                      corner store
+``wb_port``           write-back intake, bottom row to the ring              flops
+``link_tx``           this lane's bottom row to the next lane                flops (two dsYr rows, one chroma row)
+``link_rx``           the lane above's bottom row into ``above_store``       flops (word FIFO)
+``ctu_control``       CTU counters, bank hand-over, CTU headers, column 63   flops (three dsY columns)
+                      of earlier CTUs, fetch readiness
+``fetch_pipe``        request decode, reads, alignment, substitution,        flops
+                      response
+``cclm_unit``         neighbour picks, grouping, division, alpha and beta    flops
+``lane_bist``         March C- collar of the 17 macros, fail flags           flops
+====================  =====================================================  ====================================
+
+The macros sit behind wrappers (``sram_256x32``, ``sram_256x64``, ``rf_32x46``), as do clock gates (``clock_gate``) and
+synchronizers (``sync_2ff``). A wrapper registers every macro input in flops and applies the MBIST select ahead of those
+flops, and it registers the read data. So no MBIST logic lies on the macro read cycle, and the MBIST compare reads the
+registered copy.
+
+Stores
+~~~~~~
+
+================  ========  ============  ========================================================================
+store             macros    word          address
+================  ========  ============  ========================================================================
+dsY               10        160 bits      bank = CTU parity; ``16*by + bx`` of the 4x4 dsY block; macro ``j`` holds
+                                          bits ``32j+31 : 32j``
+modes             1         64 bits       ``{CTU parity, by, bx[3:1]}`` of the 8x8 luma block; eight 8-bit modes
+above row         4         60 of 64      word index ``i`` (``32*ctu_x + w``) in macro ``i % 4`` at ``i / 4``
+edge (Cb, Cr)     2         40 of 46      words 0-15 bottom rows by column group, 16-31 right columns by row group
+================  ========  ============  ========================================================================
+
+The single-port above-row and mode macros are also written while fetches read them. Their writes wait in a small buffer
+and take cycles that no read uses, so a fetch never waits for a write. The edge store has one read and one masked write
+port, so a write-back never meets a fetch on a port.
+
+Fetch pipeline
+--------------
+
+A request accepted at edge 0 is answered from the response flop loaded at edge 6, so ``L = 6``:
+
+=====  ===============================================================================
+edge   register loaded
+=====  ===============================================================================
+0      request flop, directly behind the port, with the chroma CTU context
+1      macro input flops (in the wrappers), addresses decoded in cycle 1
+2      the macros' own input registers
+3      read-data flops
+4      aligned words and selected samples
+5      substituted samples
+6      response flop (response select)
+=====  ===============================================================================
+
+A write-back beat accepted at edge ``t`` is in the wb port flop at ``t``, in the macro input flops at ``t+1`` and is
+written at ``t+2``. A fetch accepted at ``t+1`` reads at ``t+3`` and sees it. A fetch accepted at ``t`` reads at ``t+2``
+and gets the old word, so the outcome of the same-cycle case is defined without a bypass.
+
+CCLM side pipeline
+~~~~~~~~~~~~~~~~~~
+
+The pick positions of a block are fixed at its ``TOP`` index 0, from ``W``, ``H``, ``tr``, ``bl`` and the picture edges.
+The picks are captured from the aligned data (edge 4) as the segments pass. The last ``LEFT`` segment starts the side
+pipeline, which groups the four picks, averages them, looks up the division table and forms ``a``, ``k`` and ``b`` for
+the three modes and both components. Its result is held until the next block's result replaces it. ``PARAMS`` must be
+accepted at least 8 cycles after the last ``LEFT``, so the side pipeline has 9 cycles between the aligned data of the last
+segment (edge 4) and the response select of ``PARAMS`` (edge 13). At SS the two multiplies take about two cycles each and
+the grouping and averages about one each, so the gap leaves two cycles of margin.
+
+Corner store
+~~~~~~~~~~~~
+
+The corner of a block is the sample diagonally above-left. Before the block is coded, the block to its left has
+overwritten that column in the row buffer and the block above has overwritten that row in the column buffer. The coded
+area of a CTU is closed towards the top and the left in every quadtree and multi-type tree order, so at any time each
+4-sample column group has at most one corner that is still needed (one per step of the coded area's edge). The corner
+store keeps one value per group and per component, and copies of the row-buffer sample 3 of every group and of every odd
+row of the column buffer, from which it takes the corner at the write-back that destroys it. The rules are in the
+interface document (Corner store).
+
+Bank hand-over
+--------------
+
+The luma side writes the dsY bank and mode half of CTU ``k`` while the chroma side reads those of CTU ``k-1``. The luma
+side may start CTU ``k+2`` only after the chroma side has ended CTU ``k``, which it signals with the last write-back beat
+of the CTU. Column 63 of the previous CTU's dsY is needed at ``x = 0`` while its bank is rewritten, so ``ctu_control``
+keeps column 63 of the last three CTUs in flops (written by luma CTU ``k`` in slot ``k % 3``, read by chroma CTU ``c``
+from slot ``(c-1) % 3``).
+
+Lane ring
+---------
+
+The ring runs from lane 0 to lane 5 and back to lane 0. Each lane sends the bottom row of its full-height CTUs, 32 words
+of two Cb, two Cr and two three-tap dsY samples each, after the chroma side has ended the CTU. ``link_tx`` keeps the dsYr
+row of two CTUs (the luma side runs up to two CTUs ahead) and the chroma bottom row of one, and holds write-back while a
+chroma row waits to be sent. ``link_rx`` writes the words into the above store. Two-bit row counters on both sides of
+the above store keep fetches behind the arrival of the row that they use, and keep words of the next row from
+overwriting positions that the chroma side can still read. This covers the first CTU row of a picture, whose lane does
+not wait for any row above and so can run ahead of the lane that still codes the old picture's last row.
+
+The ring is folded onto the column of partitions so that no hop crosses more than one partition. From north to south
+the slots hold lanes 0, 5, 1, 4, 2 and 3, and lanes 5, 4 and 3 are mirrored about the x axis, so their ``link_in`` faces
+south. The MBIST ring follows the same path from the controller in the north strip and back to it.
+
+MBIST
+-----
+
+The controller runs March C- (10 operations per address) on all 102 macros at once. It broadcasts one access per cycle
+around the ring, every lane applies it to its 17 macros and compares locally, and at the end the 102 sticky flags are
+shifted back around the ring into the FAIL registers. A run takes ``10 x 256 = 2,560`` access cycles plus the drain, the
+ring delay of six lanes, the compare pipeline and 102 shift cycles, about 2,700 core cycles against the limit of 25,000.
+Before the run the controller lowers every ready, waits only for accepted fetches to be answered, and then drops buffered
+writes, merge entries and ring words. Waiting for the write buffers could deadlock, because a merge entry waits for a
+luma block that can no longer enter and ring words wait for a ring that is held. After the run the lanes' functional
+state is cleared, since the memory contents are lost.
+
+Clocks and resets
+-----------------
+
+========  =========  ===========================================================================
+clock     period     reaches
+========  =========  ===========================================================================
+clk_core  841.75 ps  every lane and the top's core logic; enters at the middle of the east edge
+clk_reg   6.734 ns   the register side of the handshake in the north strip only
+========  =========  ===========================================================================
+
+In ``shift`` both clock ports are driven at 100 MHz and no other clock exists. ``clk_reg`` and ``clk_core`` are
+asynchronous. The register request and acknowledge cross through two-flop synchronizers both ways, and the held data is
+stable by the four-phase protocol.
+
+Each domain has one reset synchronizer. The core reset then passes four pipeline registers at the top and two in each
+lane, so the lanes leave reset six cycles after the synchronizer releases, and the top's own core logic leaves reset no
+earlier than the last lane. With ``scan_mode`` high the synchronized resets are replaced by the reset ports.
+
+Every clock gate's enable includes its reset and MBIST active, so synchronous resets and MBIST reach flops behind gates.
+
+Reset lengths
+~~~~~~~~~~~~~
+
+The core reset must last long enough for the synchronizer (2 cycles), the pipeline to the lanes (6 cycles) and one cycle
+of reset at every flop behind an opened clock gate (1 cycle of gate latency), which is 9 cycles. It also clears the core
+side of the register handshake, which the register side must see through its own synchronizer: a flag that is high while
+the core is in reset needs at least 3 ``clk_reg`` cycles (20.2 ns, 24 core cycles) to be sampled for certain. The
+specified minimum of 32 core cycles (26.9 ns) covers both. The register reset clears only ``clk_reg`` flops: two cycles
+for its synchronizer and one at the flops, within the specified 4 ``clk_reg`` cycles.
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival at the registers. The uncertainty (25 ps setup, 8 ps hold) comes off every
+path.
+
+=================  =============  ====================  ==================================================
+interface          top budget     left at the top       partition budget
+=================  =============  ====================  ==================================================
+luma               50% in, out    396 ps                the top's plus 30 ps for the top's buffer and wire
+write-back         40% in, out    480 ps                the same, plus 30 ps
+fetch              65% in, out    270 ps                the same, plus 25 ps, so 245 ps inside the lane
+register           45% of 6.734   3.68 ns               top only
+lane ring, MBIST   own            40% in, 40% out       one hop across at most one partition
+=================  =============  ====================  ==================================================
+
+The fetch paths are the tight ones. The request is captured in the first flop behind the port and ``fetch_req_ready``
+and the response come straight from flops, so each side has 245 ps inside the partition for the pin, its buffer and
+the wire to the flop. The fetch port flops therefore sit at the partition's east edge.
+
+At the top the partitions' timing arcs carry their own clock insertion delay. The top's tree delivers each partition's
+clock pin early by that delay, so that the partitions' port flops arrive within 30 ps of the top's own registers.
+
+Floorplan
+---------
+
+The figures below are the first estimate. The first synthesis replaces them, and the outline is fixed at RTL freeze
+from 54% starting utilization in the partitions.
+
+Cells: about 11,500 scan flops (0.3645 um2 each, 4,190 um2) and about 18,000 other cells (0.09 um2, 1,620 um2), so about
+5,800 um2 of standard cells. Macros: ``10 x 351.1 + 5 x 702.2 + 2 x 102.1 = 7,226`` um2. At 54% the partition core is
+about 24,100 um2, for example 236 x 102 um.
+
+Inside a partition the macros stand in one band along the north edge, with their pin edges (M4, at the macro's left
+edge, or right edge when mirrored) facing each other in pairs across narrow channels. The two dsY banks and the mode
+store take the west half near the downsampler, the above store and the edge store the east half near the fetch pipeline.
+Logic fills the south band, the downsampler to the west, the fetch pipeline and CCLM to the east.
+
+=============================  =====================================
+partition edge                 pins
+=============================  =====================================
+west                           luma ingest
+east                           write-back, fetch, ``clk_core``
+north                          ``link_in``, ``mbist_in``, ``scan_in``
+south                          ``link_out``, ``mbist_out``, ``scan_out``
+=============================  =====================================
+
+The top stacks the six partition slots in one column with 8 um channels (at most 12), a north strip of about 20 um for
+the register target, MBIST controller and reset synchronizers, and strips of about 6 um on the west and east edges for
+port buffers. The die is about ``236 + 12 = 248`` um wide and ``6 x 102 + 5 x 8 + 20 + 12 = 684`` um tall, close to
+3:1. Luma ports are on the west edge, write-back and fetch on the east, and the register port, scan and MBIST status on
+the north.
+
+Layers: partitions route M1-M6 with supply pins on M6. The top routes signals up to M7 (vertical, over the partitions)
+and supplies on M8 and M9, joined to the partitions' M6 straps.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The static IR-drop limit of 3% per rail is shared out as 1.0% inside a partition and 2.0% at the top, because the drops
+of the two levels add. For analysis each macro is taken at full load as 3 mW (256x64), 2 mW (256x32) and 0.8 mW
+(32x46), which gives ``5 x 3 + 10 x 2 + 2 x 0.8 = 36.6`` mW of macro power per lane and 220 mW for the block. These
+macro figures are estimates.
+
+Scan and test
+-------------
+
+Full scan with synchronous resets throughout, since the ASAP7 scan flop has no asynchronous reset. Clock gates are ICG
+cells whose test enable is ``scan_en``. Each partition has eight chains, balanced within 10%, stitched by location after
+the first placement. The top joins them: top chain ``k`` runs from ``scan_in[k]`` through the top's own segment and chain
+``k`` of lanes 0 to 5 in ring order to ``scan_out[k]``. A lockup latch stands where a chain changes clock tree.
+``scan_mode`` holds the synchronizers and reset paths in a testable state.
+
+Verification
+------------
+
+The reference model and the self-checking testbench at the top's ports are written from the interface document. The
+testbench's runs and the review findings that they cover are listed in the design review (Design review). The
+sustained workload prints the throughput and latency figures, and its activity gives the power.
