@@ -17,7 +17,7 @@ module cclm_unit (
   input  logic         avail_top,
   input  logic         avail_left,
 
-  // aligned segment four cycles later: Cb, Cr, dsY
+  // aligned segment four cycles after its request (Cb, Cr, dsY)
   input  logic [119:0] segment_samples,
 
   output logic [149:0] params_sets,
@@ -38,7 +38,7 @@ module cclm_unit (
   localparam int MODE_L  = 1;
   localparam int MODE_T  = 2;
 
-  // spread four picks over count neighbours; two picks come out as 1, 0, 1, 0
+  // spread four picks over count neighbours, two picks as 1, 0, 1, 0
   function automatic logic [23:0] spread_four(input logic [6:0] count);
     logic [5:0] start;
     logic [5:0] step;
@@ -362,7 +362,8 @@ module cclm_unit (
   logic       slot_clock;
   logic [3:0] slot_lt_left;
   logic [2:0] slot_none;
-  logic [5:0] slot_place [3][4];
+  logic [3:0] slot_segment [3][4];
+  logic [3:0] slot_sample [3][4];
   logic       slot_is_left [3][4];
 
   clock_gate u_slot_gate (
@@ -381,6 +382,7 @@ module cclm_unit (
     for (genvar pick = 0; pick < 4; pick++) begin : slot_pick
       logic       left_side;
       logic [5:0] position;
+      logic [5:0] place;
 
       if (mode == MODE_LT) begin : lt_side
         assign left_side = describe3_lt_left[pick];
@@ -391,9 +393,11 @@ module cclm_unit (
       end
 
       assign position = describe3_positions[mode][6*pick +: 6];
+      assign place    = position + {4'd0, left_side & describe3_offset, 1'b0};
 
       always_ff @(posedge slot_clock) begin
-        slot_place[mode][pick] <= position + {4'd0, left_side & describe3_offset, 1'b0};
+        slot_segment[mode][pick] <= place[5:2];
+        slot_sample[mode][pick]  <= 4'd1 << place[1:0];
       end
     end
   end
@@ -425,15 +429,28 @@ module cclm_unit (
   for (genvar mode = 0; mode < 3; mode++) begin : capture_mode
     for (genvar pick = 0; pick < 4; pick++) begin : capture_pick
       logic       hit;
-      logic [1:0] sample;
+      logic [9:0] sample_y;
+      logic [9:0] sample_cb;
+      logic [9:0] sample_cr;
 
-      assign hit    = segment_valid[4] & (segment_left[4] == slot_is_left[mode][pick])
-                    & (segment_index[4] == {1'b0, slot_place[mode][pick][5:2]});
-      assign sample = slot_place[mode][pick][1:0];
+      assign hit = segment_valid[4] & (segment_left[4] == slot_is_left[mode][pick])
+                 & (segment_index[4] == {1'b0, slot_segment[mode][pick]});
 
-      assign next_y[mode][pick]    = hit ? segment_y[sample] : pick_y[mode][pick];
-      assign next_c[mode][0][pick] = hit ? segment_cb[sample] : pick_c[mode][0][pick];
-      assign next_c[mode][1][pick] = hit ? segment_cr[sample] : pick_c[mode][1][pick];
+      // select the sample with a one-hot code to keep the select fan-out low
+      always_comb begin
+        sample_y  = 10'd0;
+        sample_cb = 10'd0;
+        sample_cr = 10'd0;
+        for (int position = 0; position < 4; position++) begin
+          sample_y  = sample_y | ({10{slot_sample[mode][pick][position]}} & segment_y[position]);
+          sample_cb = sample_cb | ({10{slot_sample[mode][pick][position]}} & segment_cb[position]);
+          sample_cr = sample_cr | ({10{slot_sample[mode][pick][position]}} & segment_cr[position]);
+        end
+      end
+
+      assign next_y[mode][pick]    = hit ? sample_y : pick_y[mode][pick];
+      assign next_c[mode][0][pick] = hit ? sample_cb : pick_c[mode][0][pick];
+      assign next_c[mode][1][pick] = hit ? sample_cr : pick_c[mode][1][pick];
 
       always_ff @(posedge pick_clock) begin
         pick_y[mode][pick]    <= next_y[mode][pick];
@@ -453,6 +470,8 @@ module cclm_unit (
   end
 
   // step through the derivation after the last LEFT
+  // Each step keeps one copy of its results. A block's sets are returned only when no TOP index 0
+  // follows its last LEFT within 8 cycles, so no later block enters the steps before the sets are held.
   logic [7:0] token;
 
   always_ff @(posedge clk_core) begin
@@ -611,7 +630,8 @@ module cclm_unit (
         sticky[mode][comp]   <= |(product[mode][comp] & lost_mask);
       end
 
-      // form the offset; a negative slope rounds its product up
+      // form the offset
+      // A negative slope floors a negative product, so the magnitude rounds up when bits were lost.
       logic [14:0] offset;
 
       always_comb begin

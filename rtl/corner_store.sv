@@ -19,7 +19,7 @@ module corner_store (
   output logic [9:0]  read_cr
 );
 
-  // copies of the odd rows of a group
+  // find the odd rows that a beat writes
   logic        lower_row_written;
   logic        upper_row_written;
   logic        sample3_written;
@@ -79,7 +79,8 @@ module corner_store (
     assign lower_save = right_beat & lower_row_written;
     assign upper_save = right_beat & upper_row_written;
 
-    // stage the corner writes; the upper odd row or the row rule on one port, the lower odd row on the other
+    // stage the corner writes
+    // The upper odd row or the row rule takes the first port, the lower odd row the second.
     logic        first_save;
     logic [3:0]  first_target;
     logic [9:0]  first_sample;
@@ -145,7 +146,8 @@ module corner_store (
       end
     end
 
-    // update the column copies; a reset copy points at group 0, as column 63 does
+    // update the column copies
+    // A reset copy points at corner group 0, as a copy of column 63 does.
     always_ff @(posedge column_clock) begin
       for (int row = 0; row < 32; row++) begin
         if (lane_rst) begin
@@ -161,7 +163,8 @@ module corner_store (
       end
     end
 
-    // save corners a cycle after the beat; the first port wins when both name one group
+    // save the corners a cycle after the beat
+    // The first port wins when both name one group, so the upper odd row is kept.
     always_ff @(posedge corner_clock) begin
       for (int group = 0; group < 16; group++) begin
         if (first_save & (first_target == group[3:0])) begin

@@ -78,12 +78,6 @@ module fetch_pipe (
   localparam logic [2:0] OP_LUMA   = 3'd3;
   localparam logic [2:0] OP_PARAMS = 3'd4;
 
-  // substitute of an unavailable TOP or LEFT position
-  localparam logic [1:0] SUB_LAST  = 2'd0;
-  localparam logic [1:0] SUB_EDGE  = 2'd1;
-  localparam logic [1:0] SUB_FIRST = 2'd2;
-  localparam logic [1:0] SUB_MID   = 2'd3;
-
   // source of the CORNER sample
   localparam logic [1:0] CORNER_EDGE  = 2'd0;
   localparam logic [1:0] CORNER_ABOVE = 2'd1;
@@ -95,13 +89,11 @@ module fetch_pipe (
   typedef struct packed {
     logic [3:0]  tag;
     logic [2:0]  op;
-    logic        first_segment;
     logic        corner_avail;
     logic [3:0]  avail;
     logic [3:0]  in_range;
-    logic [1:0]  substitute;
-    logic        capture_last;
-    logic [1:0]  capture_sample;
+    logic        substitute_mid;
+    logic [1:0]  substitute_sample;
   } response_t;
 
   typedef struct packed {
@@ -112,6 +104,7 @@ module fetch_pipe (
     logic        dsy_row3;
     logic        dsy_colkeep;
     logic [1:0]  corner_source;
+    logic        first_segment;
     logic [2:0]  mode_byte;
   } control_t;
 
@@ -186,42 +179,57 @@ module fetch_pipe (
   assign height           = 6'd1 << request_log2h;
 
   // place a TOP segment
+  // A segment with no available position reads the word of its substitute in place of its own:
+  // the last available segment for TOP, the first TOP segment for a LEFT without a left column.
+  logic [3:0] top_read_index;
   logic [4:0] top_group;
   logic [5:0] top_avail_groups;
   logic       top_segment_avail;
-  logic       top_capture_last;
   logic [4:0] row_above;
   logic [8:0] above_pair_word;
+  logic       left_from_top;
   logic       top_from_row;
   logic       top_from_above;
   logic       top_left_copy;
 
-  assign top_group         = {1'b0, x_group} + {1'b0, request_index[3:0]};
   assign top_avail_groups  = {2'd0, width_groups} + {2'd0, request_tr};
   assign top_segment_avail = avail_top & (request_index < top_avail_groups);
-  assign top_capture_last  = avail_top & (request_index == top_avail_groups - 6'd1);
-  assign row_above         = request_y[5:1] - 5'd1;
-  assign above_pair_word   = {request_ctu_x, 4'd0} + {4'd0, top_group};
-  assign top_from_row      = op_top & ~y_zero & top_segment_avail;
-  assign top_from_above    = op_top & y_zero & top_segment_avail;
-  assign top_left_copy     = op_top & ~avail_top & avail_left;
+  assign left_from_top     = op_left & ~avail_left & avail_top;
+
+  always_comb begin
+    if (op_left) begin
+      top_read_index = 4'd0;
+    end else if (top_segment_avail) begin
+      top_read_index = request_index[3:0];
+    end else begin
+      top_read_index = top_avail_groups[3:0] - 4'd1;
+    end
+  end
+
+  assign top_group       = {1'b0, x_group} + {1'b0, top_read_index};
+  assign row_above       = request_y[5:1] - 5'd1;
+  assign above_pair_word = {request_ctu_x, 4'd0} + {4'd0, top_group};
+  assign top_from_row    = (op_top | left_from_top) & ~y_zero & avail_top;
+  assign top_from_above  = (op_top | left_from_top) & y_zero & avail_top;
+  assign top_left_copy   = op_top & ~avail_top & avail_left;
 
   // place a LEFT segment, rows counted from y rounded down to 4
+  // A segment past the last available row reads the segment that holds that row.
   logic [3:0] left_group;
   logic [7:0] left_range_start;
   logic [7:0] left_range_end;
   logic [7:0] left_avail_end;
-  logic [7:0] left_last_row;
-  logic       left_capture_last;
+  logic [5:0] left_last_row;
   logic [3:0] left_in_range;
   logic [3:0] left_avail;
+  logic [3:0] left_read_index;
 
-  assign left_group        = y_group + request_index[3:0];
-  assign left_range_start  = {6'd0, request_y[1], 1'b0};
-  assign left_range_end    = {1'b0, height, 1'b0} + left_range_start;
-  assign left_avail_end    = {2'd0, height} + {2'd0, request_bl, 1'b0} + left_range_start;
-  assign left_last_row     = left_avail_end - 8'd1;
-  assign left_capture_last = avail_left & (request_index == left_last_row[7:2]);
+  assign left_range_start = {6'd0, request_y[1], 1'b0};
+  assign left_range_end   = {1'b0, height, 1'b0} + left_range_start;
+  assign left_avail_end   = {2'd0, height} + {2'd0, request_bl, 1'b0} + left_range_start;
+  assign left_last_row    = 6'(left_avail_end - 8'd1);
+  assign left_read_index  = (left_avail == 4'd0) ? left_last_row[5:2] : request_index[3:0];
+  assign left_group       = y_group + left_read_index;
 
   for (genvar position = 0; position < 4; position++) begin : left_position
     logic [7:0] row;
@@ -257,11 +265,11 @@ module fetch_pipe (
   assign edge_read_req = request_valid & (top_from_row | top_left_copy | (op_left & avail_left) | corner_from_edge);
 
   always_comb begin
-    if (op_left) begin
+    if (op_left & avail_left) begin
       edge_read_addr = {1'b1, left_group};
     end else if (!avail_top) begin
       edge_read_addr = 5'd16;
-    end else if (op_top) begin
+    end else if (op_top | op_left) begin
       edge_read_addr = {1'b0, top_group[3:0]};
     end else begin
       edge_read_addr = {1'b0, x_group};
@@ -276,7 +284,8 @@ module fetch_pipe (
   assign luma_row_step = 4'({request_index, 2'b00} >> request_log2w);
   assign luma_column   = x_group + (request_index[3:0] & (width_groups - 4'd1));
   assign luma_row      = y_group + luma_row_step;
-  assign dsy_rd_req    = request_valid & (top_from_row | (op_left & avail_left & ~x_zero) | op_luma);
+  assign dsy_rd_req    = request_valid & ((op_top & ~y_zero & top_segment_avail) | (op_left & ~x_zero & (left_avail != 4'd0))
+                                          | op_luma);
   assign dsy_rd_bank   = request_bank;
 
   always_comb begin
@@ -292,7 +301,7 @@ module fetch_pipe (
   // read the above store, two macros for a TOP segment
   logic [9:0] above_word;
 
-  assign above_word    = op_top ? {above_pair_word, 1'b0} : corner_word;
+  assign above_word    = op_corner ? corner_word : {above_pair_word, 1'b0};
   assign above_rd_addr = {4{above_word[9:2]}};
 
   for (genvar macro = 0; macro < 4; macro++) begin : above_request
@@ -319,23 +328,22 @@ module fetch_pipe (
   always_comb begin
     decode.response.tag            = request_tag;
     decode.response.op             = request_op;
-    decode.response.first_segment  = op_top & (request_index == 6'd0);
     decode.response.corner_avail   = avail_left & avail_top;
     decode.response.avail          = op_top ? {4{top_segment_avail}} : left_avail;
     decode.response.in_range       = op_top ? 4'hf : left_in_range;
-    decode.response.capture_last   = op_top ? top_capture_last : (op_left & left_capture_last);
-    decode.response.capture_sample = op_top ? 2'd3 : left_last_row[1:0];
+    decode.response.substitute_mid = ~avail_left & ~avail_top;
     if (op_top) begin
-      decode.response.substitute = avail_top ? SUB_LAST : (avail_left ? SUB_EDGE : SUB_MID);
+      decode.response.substitute_sample = avail_top ? 2'd3 : 2'd0;
     end else begin
-      decode.response.substitute = avail_left ? SUB_LAST : (avail_top ? SUB_FIRST : SUB_MID);
+      decode.response.substitute_sample = avail_left ? left_last_row[1:0] : 2'd0;
     end
-    decode.from_above    = op_top & y_zero & avail_top;
+    decode.from_above    = top_from_above;
     decode.above_macro   = above_word[1:0];
     decode.above_sample  = avail_left;
     decode.dsy_row3      = row_above[0];
     decode.dsy_colkeep   = x_zero;
     decode.corner_source = corner_source;
+    decode.first_segment = op_top & (request_index == 6'd0);
     decode.mode_byte     = {mode_column[1], mode_row[0], mode_column[0]};
   end
 
@@ -365,7 +373,8 @@ module fetch_pipe (
     stage3 <= stage2;
   end
 
-  // read the corner store a cycle late, as its writes are a cycle late
+  // read the corner store in stage 1
+  // The corner store writes a beat a cycle late, so a read a cycle late sees exactly the earlier beats.
   logic [3:0]  stage1_x_group;
   logic [19:0] stage2_corner;
   logic [19:0] stage3_corner;
@@ -438,10 +447,11 @@ module fetch_pipe (
   end
 
   // hold the DM mode of the last TOP index 0
+  // PARAMS reads it in stage 3, so a TOP index 0 accepted after the PARAMS is not seen.
   logic [7:0] dm_hold;
 
   always_ff @(posedge clk_core) begin
-    if (stage3_valid & stage3.response.first_segment) begin
+    if (stage3_valid & stage3.first_segment) begin
       dm_hold <= mode_rd_data[8*stage3.mode_byte +: 8];
     end
   end
@@ -487,21 +497,18 @@ module fetch_pipe (
 
   assign segment_samples = stage4_data[119:0];
 
-  // substitute unavailable positions
+  // substitute unavailable positions from the sample that the read brought
   logic [9:0]  stage4_cb [4];
   logic [9:0]  stage4_cr [4];
   logic [9:0]  stage4_dsy [4];
-  logic [9:0]  last_cb;
-  logic [9:0]  last_cr;
-  logic [9:0]  first_cb;
-  logic [9:0]  first_cr;
-  logic [9:0]  last_cb_next;
-  logic [9:0]  last_cr_next;
   logic [9:0]  substitute_cb;
   logic [9:0]  substitute_cr;
   logic [39:0] output_cb;
   logic [39:0] output_cr;
   logic [39:0] output_dsy;
+
+  assign substitute_cb = stage4.substitute_mid ? MID_SAMPLE : stage4_cb[stage4.substitute_sample];
+  assign substitute_cr = stage4.substitute_mid ? MID_SAMPLE : stage4_cr[stage4.substitute_sample];
 
   for (genvar position = 0; position < 4; position++) begin : substitution
     assign stage4_cb[position]  = stage4_data[10*position +: 10];
@@ -522,45 +529,6 @@ module fetch_pipe (
     end
 
     assign output_dsy[10*position +: 10] = stage4.avail[position] ? stage4_dsy[position] : 10'd0;
-  end
-
-  // take the last available sample as it passes
-  assign last_cb_next = stage4.capture_last ? stage4_cb[stage4.capture_sample] : last_cb;
-  assign last_cr_next = stage4.capture_last ? stage4_cr[stage4.capture_sample] : last_cr;
-
-  always_comb begin
-    case (stage4.substitute)
-      SUB_LAST: begin
-        substitute_cb = last_cb_next;
-        substitute_cr = last_cr_next;
-      end
-      SUB_EDGE: begin
-        substitute_cb = stage4_cb[0];
-        substitute_cr = stage4_cr[0];
-      end
-      SUB_FIRST: begin
-        substitute_cb = first_cb;
-        substitute_cr = first_cr;
-      end
-      default: begin
-        substitute_cb = MID_SAMPLE;
-        substitute_cr = MID_SAMPLE;
-      end
-    endcase
-  end
-
-  always_ff @(posedge clk_core) begin
-    if (stage4_valid & stage4.capture_last) begin
-      last_cb <= last_cb_next;
-      last_cr <= last_cr_next;
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
-    if (stage4_valid & stage4.first_segment) begin
-      first_cb <= stage4_cb[0];
-      first_cr <= stage4_cr[0];
-    end
   end
 
   // assemble the response fields

@@ -88,22 +88,20 @@ module wb_port (
     end
   end
 
-  // copy bottom-row beats of line 63 to the ring
+  // mark bottom-row beats of line 63 for the ring, the fields are the beat flops
   always_ff @(posedge clk_core) begin
     if (lane_rst) begin
       ring_row_valid <= 1'b0;
     end else begin
-      ring_row_valid <= beat_valid & ~beat_edge & (beat_line == 6'd63);
+      ring_row_valid <= wb_valid & wb_ready & ~wb_hdr[1] & (wb_hdr[13:8] == 6'd63);
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    ring_row_comp    <= beat_comp;
-    ring_row_group   <= beat_group;
-    ring_row_half_en <= beat_half_en;
-    ring_row_half    <= beat_half;
-    ring_row_data    <= beat_data;
-  end
+  assign ring_row_comp    = beat_comp;
+  assign ring_row_group   = beat_group;
+  assign ring_row_half_en = beat_half_en;
+  assign ring_row_half    = beat_half;
+  assign ring_row_data    = beat_data;
 
   corner_store u_corner_store (
     .clk_core     (clk_core),
