@@ -1,0 +1,70 @@
+include = "signoff/chroma_lane.limits.toml"
+design = "designs/chroma_lane.json"
+
+[files]
+synth = "build/chroma_lane/synth.v"
+def = "build/chroma_lane/final.def"
+gds = "build/chroma_lane/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/chroma_lane_func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/chroma_lane_mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/chroma_lane_shift.sdc"]
+
+# Port budgets: the top's plus 30 ps (25 on fetch) for the top's port buffer and wire
+[[timing.port]]
+name = "luma_*"
+modes = ["func", "mbist"]
+input_ns = [0, 0.4508]
+output_ns = [0, 0.4508]
+
+[[timing.port]]
+name = "wb_*"
+modes = ["func", "mbist"]
+input_ns = [0, 0.3667]
+output_ns = [0, 0.3667]
+
+[[timing.port]]
+name = "fetch_*"
+modes = ["func", "mbist"]
+input_ns = [0, 0.5721]
+output_ns = [0, 0.5721]
+
+# Ring hops, reset, scan, and every port in shift
+[[timing.port]]
+name = "*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# Macros
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.v"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock tree and at the end of each chain"

@@ -1,0 +1,90 @@
+include = "signoff/chroma_stage.limits.toml"
+design = "designs/chroma_stage.json"
+
+[files]
+synth = "build/chroma_stage/synth.v"
+def = "build/chroma_stage/final.def"
+gds = "build/chroma_stage/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/chroma_stage_func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/chroma_stage_mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/chroma_stage_shift.sdc"]
+
+# MBIST status, scan, and every port in shift
+[[timing.port]]
+name = "*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# Macros
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "chroma_lane"
+lef = "build/chroma_lane/chroma_lane.lef"
+gds = "build/chroma_lane/final.gds"
+lib = { slow = "build/chroma_lane/chroma_lane_SS.lib", typical = "build/chroma_lane/chroma_lane_TT.lib", fast = "build/chroma_lane/chroma_lane_FF.lib" }
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func", "mbist"]
+reason = "each reset port enters its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "test mode passes both reset ports around their synchronizers, straight to their domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_target.access_request"]
+reason = "register request into the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_file.access_acknowledge"]
+reason = "core acknowledge back to the register side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_ctrl.core_reset"]
+reason = "core-in-reset flag to the register side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_target.access_write", "u_reg_target.access_addr", "u_reg_target.access_wdata", "u_reg_file.access_rdata"]
+reason = "held stable by the four-phase handshake while the synchronized request or acknowledge that loads it is high"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Faults
+[[fault]]
+patch = "tests/faults/crossing_false_path.patch"
+fails = "constrained:crossings/func"
