@@ -15,7 +15,7 @@ module above_store (
   output logic         above_write_done
 );
 
-  // a ring word waits for a cycle without a fetch read of its macro
+  // write in cycles without a fetch read
   assign above_write_done = above_write_valid & ~above_rd_req[above_write_index[1:0]];
 
   for (genvar macro = 0; macro < 4; macro++) begin : g_macro

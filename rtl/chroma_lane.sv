@@ -154,6 +154,7 @@ module chroma_lane (
   logic         beat_first;
   logic [319:0] beat_data;
   logic [16:0]  beat_header;
+  logic         beat_left_edge;
   logic         half_valid;
   logic [7:0]   half_address;
   logic         half_high;
@@ -247,6 +248,7 @@ module chroma_lane (
     .beat_first     (beat_first),
     .beat_data      (beat_data),
     .beat_header    (beat_header),
+    .beat_left_edge (beat_left_edge),
     .half_valid     (half_valid),
     .half_address   (half_address),
     .half_high      (half_high),
@@ -264,6 +266,7 @@ module chroma_lane (
     .beat_phase          (beat_phase),
     .beat_data           (beat_data),
     .beat_header         (beat_header),
+    .beat_left_edge      (beat_left_edge),
     .luma_parity         (luma_parity),
     .luma_colslot        (luma_colslot),
     .dsy_write_valid     (dsy_write_valid),
@@ -432,6 +435,7 @@ module chroma_lane (
     .wb_hdr            (wb_hdr),
     .wb_ctu_end        (wb_ctu_end),
     .ring_chroma_busy  (ring_chroma_busy),
+    .ctx_full          (ctx_full),
     .ring_row_valid    (ring_row_valid),
     .ring_row_comp     (ring_row_comp),
     .ring_row_group    (ring_row_group),

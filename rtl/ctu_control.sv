@@ -100,7 +100,7 @@ module ctu_control (
   assign luma_parity = luma_ended[0];
   assign luma_lead   = luma_accepted - chroma_ended;
 
-  // per-CTU headers by parity
+  // capture headers by parity
   always_ff @(posedge clk_core) begin
     for (int slot = 0; slot < 2; slot++) begin
       if (lane_rst) begin
@@ -121,7 +121,8 @@ module ctu_control (
     end
   end
 
-  // chroma CTU context
+  // Load the context every cycle from the slot of the CTU that is current after this edge. A header that arrives
+  // after the CTU change still reaches the context, and fetches wait for the luma side anyway.
   assign header_lead = luma_started - chroma_ended_next;
 
   always_ff @(posedge clk_core) begin
@@ -148,7 +149,7 @@ module ctu_control (
 
   assign chroma_row_active = ctx_valid & ~ctx_top;
 
-  // fetch readiness for this CTU and the next
+  // evaluate fetch readiness
   assign dsy_lead  = dsy_written - chroma_ended;
   assign mode_lead = mode_written - chroma_ended;
 
@@ -171,7 +172,7 @@ module ctu_control (
 
   assign fetch_allow_next = wb_ctu_end ? allow_next : allow_stay;
 
-  // column 63 of the last three CTUs
+  // keep three column slots
   for (genvar slot = 0; slot < 3; slot++) begin : g_column_slot
     for (genvar group = 0; group < 16; group++) begin : g_column_group
       logic column_clock;
@@ -194,7 +195,7 @@ module ctu_control (
     end
   end
 
-  // read column 63 with the latency of a macro
+  // read with macro latency
   always_ff @(posedge clk_core) begin
     read_select[0]  <= {colkeep_rd_slot, colkeep_rd_group};
     read_select[1]  <= read_select[0];

@@ -21,13 +21,13 @@ module dsy_store (
   logic       read_bank [2];
   logic       data_bank;
 
-  // two banks of five macros
+  // place two banks of five
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     logic       read;
     logic       write;
     logic [7:0] address;
 
-    // the fetch read wins, though the hand-over keeps the two apart
+    // Give the fetch read priority. The hand-over never lets both sides use one bank, so no write is lost.
     assign read    = dsy_rd_req & (dsy_rd_bank == bank[0]);
     assign write   = dsy_write_valid & (dsy_write_bank == bank[0]) & ~read;
     assign address = read ? dsy_rd_addr : dsy_write_address;
@@ -49,7 +49,7 @@ module dsy_store (
     end
   end
 
-  // follow the bank of each read to its data
+  // follow each read's bank
   always_ff @(posedge clk_core) begin
     read_valid[0] <= dsy_rd_req;
     read_bank[0]  <= dsy_rd_bank;

@@ -56,7 +56,7 @@ module lane_bist (
   logic [MACROS-1:0]  mismatch;
   logic [MACROS-1:0]  fail_flags;
 
-  // local reset stages
+  // stage the core reset
   always_ff @(posedge clk_core) begin
     reset_stage1 <= ~rst_core_n;
     reset_stage2 <= reset_stage1;
@@ -102,14 +102,14 @@ module lane_bist (
   assign mbist_out_status = fail_flags[MACROS-1];
   assign mbist_out_idle   = idle_q;
 
-  // broadcast the access to the wrappers
+  // broadcast the access
   assign bist_req    = valid_q & bist_active;
   assign bist_rf_req = valid_q & bist_active & (address_q[7:5] == 3'd0);
   assign bist_we     = write_q;
   assign bist_addr   = address_q;
   assign bist_data   = data_q;
 
-  // align reads with the wrappers' read data
+  // align reads with read data
   always_ff @(posedge clk_core) begin
     if (lane_rst) begin
       compare_valid <= 3'd0;
@@ -120,7 +120,7 @@ module lane_bist (
     compare_small <= {compare_small[1:0], address_q[7:5] == 3'd0};
   end
 
-  // compare every macro against the background
+  // compare against the background
   always_comb begin
     for (int macro = 0; macro < 10; macro++) begin
       mismatch[macro] = compare_data[2] ? ~&dsy_macro_rdata[32*macro +: 32] : |dsy_macro_rdata[32*macro +: 32];
@@ -133,7 +133,7 @@ module lane_bist (
     mismatch[16] = compare_small[2] & (compare_data[2] ? ~&rf_cr_rdata : |rf_cr_rdata);
   end
 
-  // keep sticky flags and shift them out
+  // keep and shift the flags
   always_ff @(posedge clk_core) begin
     if (lane_rst) begin
       fail_flags <= '0;

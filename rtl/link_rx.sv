@@ -22,8 +22,7 @@ module link_rx (
 
   localparam int DEPTH = 4;
 
-  logic             gate_open;
-  logic             drop;
+  logic             clear;
   logic             push;
   logic             pop;
   logic [DEPTH-1:0] entry_valid;
@@ -37,12 +36,12 @@ module link_rx (
   logic [1:0]       receive_generation;
   logic [1:0]       word_generation;
 
-  assign gate_open = lane_rst | bist_active;
-  assign drop      = lane_rst | bist_active;
+  // clear the buffers and open the gates in reset and MBIST
+  assign clear = lane_rst | bist_active;
   assign push      = link_in_valid & link_in_ready;
   assign pop       = above_write_done;
 
-  // count received rows, each starting at index 0
+  // count received rows
   assign word_generation = receive_generation + {1'b0, link_in_index == 10'd0};
 
   always_ff @(posedge clk_core) begin
@@ -53,13 +52,13 @@ module link_rx (
     end
   end
 
-  // word FIFO
+  // queue the words
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic entry_clock;
 
     clock_gate u_gate (
       .clk         (clk_core),
-      .enable      ((push & (write_pointer == entry)) | gate_open),
+      .enable      ((push & (write_pointer == entry)) | clear),
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
@@ -92,7 +91,7 @@ module link_rx (
   end
 
   always_ff @(posedge clk_core) begin
-    if (drop) begin
+    if (clear) begin
       entry_valid   <= '0;
       write_pointer <= 2'd0;
       read_pointer  <= 2'd0;
@@ -108,14 +107,15 @@ module link_rx (
     end
   end
 
-  // decide when a word may overwrite the above store
+  // Decide which words may overwrite the store. The flag lags its entry by a cycle, which only delays a word,
+  // because the rule never turns false once it holds.
   always_ff @(posedge clk_core) begin
     for (int entry = 0; entry < DEPTH; entry++) begin
       logic [1:0] ahead;
       logic [5:0] needed;
       ahead  = entry_generation[entry] - use_generation;
       needed = {1'b0, entry_index[entry][9:5]} + 6'd2;
-      if (drop) begin
+      if (clear) begin
         entry_ready[entry] <= 1'b0;
       end else begin
         case (ahead)
@@ -131,7 +131,7 @@ module link_rx (
   assign above_write_index = entry_index[read_pointer];
   assign above_write_data  = entry_data[read_pointer];
 
-  // track how far the row in the store is written
+  // track the written row
   always_ff @(posedge clk_core) begin
     if (lane_rst) begin
       row_generation <= 2'd3;

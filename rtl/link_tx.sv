@@ -27,8 +27,7 @@ module link_tx (
   output logic [1:0]  ring_slot_busy
 );
 
-  logic        gate_open;
-  logic        drop;
+  logic        clear;
   logic [19:0] chroma_pair [2][32];
   logic [19:0] luma_pair [2][32];
   logic        primed;
@@ -41,10 +40,10 @@ module link_tx (
   logic [4:0]  send_ctu_x;
   logic        send_slot;
 
-  assign gate_open = lane_rst | bist_active;
-  assign drop      = lane_rst | bist_active;
+  // clear the buffers and open the gates in reset and MBIST
+  assign clear = lane_rst | bist_active;
 
-  // chroma bottom row, one gate per half group
+  // keep the chroma bottom row
   for (genvar component = 0; component < 2; component++) begin : g_component
     for (genvar pair = 0; pair < 32; pair++) begin : g_chroma_pair
       logic chroma_clock;
@@ -55,7 +54,7 @@ module link_tx (
 
       clock_gate u_gate (
         .clk         (clk_core),
-        .enable      (hit | gate_open),
+        .enable      (hit | clear),
         .test_enable (scan_en),
         .gated_clk   (chroma_clock)
       );
@@ -70,14 +69,14 @@ module link_tx (
     end
   end
 
-  // three-tap rows of two CTUs, one gate per block
+  // keep two three-tap rows
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
     for (genvar block = 0; block < 16; block++) begin : g_block
       logic luma_clock;
 
       clock_gate u_gate (
         .clk         (clk_core),
-        .enable      ((dsyr_write_valid & (dsyr_write_slot == slot[0]) & (dsyr_write_block == block)) | gate_open),
+        .enable      ((dsyr_write_valid & (dsyr_write_slot == slot[0]) & (dsyr_write_block == block)) | clear),
         .test_enable (scan_en),
         .gated_clk   (luma_clock)
       );
@@ -93,13 +92,14 @@ module link_tx (
     end
   end
 
-  // send 32 words of a full-height CTU
+  // Send the 32 words of a full-height CTU. The first word waits a cycle, because the last write-back beat may lie
+  // on row 63 and reaches the row one edge after wb_ctu_end.
   assign take = link_out_valid & link_out_ready;
   assign load = ring_chroma_busy & primed & ~all_loaded & (~loaded | take) & ~mbist_hold;
   assign loaded_next = load | (loaded & ~take);
 
   always_ff @(posedge clk_core) begin
-    if (drop) begin
+    if (clear) begin
       ring_chroma_busy <= 1'b0;
       primed           <= 1'b0;
       all_loaded       <= 1'b0;
@@ -121,7 +121,7 @@ module link_tx (
     end
   end
 
-  // the first word waits a cycle for a last beat on row 63
+  // latch the CTU to send
   always_ff @(posedge clk_core) begin
     if (wb_ctu_end && !ring_chroma_busy) begin
       word       <= 5'd0;
@@ -132,11 +132,19 @@ module link_tx (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (load) begin
-      link_out_data  <= {luma_pair[send_slot][word], chroma_pair[1][word], chroma_pair[0][word]};
-      link_out_index <= {send_ctu_x, word};
-    end
+  // Gate the output word, so the late link_out_ready drives one enable and not 70 multiplexers.
+  logic output_clock;
+
+  clock_gate u_output_gate (
+    .clk         (clk_core),
+    .enable      (load | clear),
+    .test_enable (scan_en),
+    .gated_clk   (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    link_out_data  <= {luma_pair[send_slot][word], chroma_pair[1][word], chroma_pair[0][word]};
+    link_out_index <= {send_ctu_x, word};
   end
 
   assign ring_slot_busy = {ring_chroma_busy & send_slot, ring_chroma_busy & ~send_slot};

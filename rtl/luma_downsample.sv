@@ -11,6 +11,7 @@ module luma_downsample #(
   input  logic         beat_phase,
   input  logic [319:0] beat_data,
   input  logic [16:0]  beat_header,
+  input  logic         beat_left_edge,
   input  logic         luma_parity,
   input  logic [1:0]   luma_colslot,
   output logic         dsy_write_valid,
@@ -44,6 +45,9 @@ module luma_downsample #(
   logic [9:0]  ring_sample [4];
 
   logic        stage_valid;
+  logic        stage_pop;
+  logic [21:0] last_column;
+  logic        column_clock;
   logic [3:0]  stage_bx;
   logic [3:0]  stage_by;
   logic        stage_second;
@@ -54,7 +58,18 @@ module luma_downsample #(
   logic [10:0] stage_sum [ROWS][9];
   logic [39:0] stage_ring;
   logic [9:0]  filtered [ROWS][4];
+
+  logic        word_valid;
+  logic [9:0]  word_rows [ROWS][4];
+  logic [3:0]  word_bx;
+  logic [3:0]  word_by;
+  logic        word_second;
+  logic        word_phase;
+  logic        word_last;
+  logic        word_parity;
+  logic [1:0]  word_colslot;
   logic        word_done;
+  logic        ring_done;
 
   // unpack the head beat
   always_comb begin
@@ -68,28 +83,42 @@ module luma_downsample #(
   assign head_bx     = beat_header[3:0];
   assign head_by     = beat_header[7:4];
   assign head_second = beat_header[16];
-  assign left_edge   = (beat_header[12:8] == 5'd0) & (head_bx == 4'd0);
+  assign left_edge   = beat_left_edge;
   assign gate_open   = lane_rst | bist_active;
 
-  // sum the last column for the block to the right
+  // sum the last column
   assign column_sum[0] = {1'b0, sample[0][7]} + {1'b0, sample[1][7]};
   assign column_sum[1] = {1'b0, sample[2][7]} + {1'b0, sample[3][7]};
 
+  // Copy the last column into a register of its own, so the 32 store registers do not load the filter's inputs.
+
+  clock_gate u_column_gate (
+    .clk         (clk_core),
+    .enable      (beat_pop | gate_open),
+    .test_enable (scan_en),
+    .gated_clk   (column_clock)
+  );
+
+  always_ff @(posedge column_clock) begin
+    last_column <= {column_sum[1], column_sum[0]};
+  end
+
+  // Keep the last column of each block row. The write lands a cycle after the pop, before the next block of the
+  // same row reads it two beats later.
   for (genvar block_row = 0; block_row < 16; block_row++) begin : g_left_row
     for (genvar half = 0; half < 2; half++) begin : g_left_half
-      logic left_clock;
+      logic        left_clock;
+      logic [21:0] sums;
 
       clock_gate u_gate (
         .clk         (clk_core),
-        .enable      ((beat_pop & (head_by == block_row) & (head_second == half[0])) | gate_open),
+        .enable      ((stage_pop & (stage_by == block_row) & (stage_second == half[0])) | gate_open),
         .test_enable (scan_en),
         .gated_clk   (left_clock)
       );
 
-      logic [21:0] sums;
-
       always_ff @(posedge left_clock) begin
-        sums <= {column_sum[1], column_sum[0]};
+        sums <= last_column;
       end
 
       assign left_sums[block_row][half] = sums;
@@ -104,7 +133,7 @@ module luma_downsample #(
     end
   end
 
-  // filter luma row 127 for the ring
+  // filter luma row 127
   assign bottom_left = left_edge ? sample[3][0] : left_bottom;
 
   always_comb begin
@@ -117,7 +146,7 @@ module luma_downsample #(
     end
   end
 
-  // form vertical pair sums
+  // form pair sums
   generate
     if (DS_WIDTH == 8) begin : g_two_rows
       always_ff @(posedge clk_core) begin
@@ -155,8 +184,10 @@ module luma_downsample #(
   always_ff @(posedge clk_core) begin
     if (lane_rst) begin
       stage_valid <= 1'b0;
+      stage_pop   <= 1'b0;
     end else begin
       stage_valid <= beat_issue;
+      stage_pop   <= beat_pop;
     end
     stage_bx      <= head_bx;
     stage_by      <= head_by;
@@ -180,7 +211,24 @@ module luma_downsample #(
     end
   end
 
-  // assemble the 4x4 word and column 63
+  // register the filtered rows
+  always_ff @(posedge clk_core) begin
+    if (lane_rst) begin
+      word_valid <= 1'b0;
+    end else begin
+      word_valid <= stage_valid;
+    end
+    word_rows    <= filtered;
+    word_bx      <= stage_bx;
+    word_by      <= stage_by;
+    word_second  <= stage_second;
+    word_phase   <= stage_phase;
+    word_last    <= stage_last;
+    word_parity  <= stage_parity;
+    word_colslot <= stage_colslot;
+  end
+
+  // assemble the word and column
   generate
     if (DS_WIDTH == 8) begin : g_word_two_rows
       logic [9:0] held [2][4];
@@ -188,75 +236,76 @@ module luma_downsample #(
 
       clock_gate u_gate (
         .clk         (clk_core),
-        .enable      ((stage_valid & ~stage_second) | gate_open),
+        .enable      ((word_valid & ~word_second) | gate_open),
         .test_enable (scan_en),
         .gated_clk   (held_clock)
       );
 
       always_ff @(posedge held_clock) begin
-        held <= filtered;
+        held <= word_rows;
       end
 
-      assign word_done = stage_valid & stage_second;
+      assign word_done = word_valid & word_second;
+      assign ring_done = stage_valid & stage_second;
 
       always_comb begin
         for (int x = 0; x < 4; x++) begin
-          dsy_write_data[10*x      +: 10] = held[0][x];
-          dsy_write_data[10*x + 40 +: 10] = held[1][x];
-          dsy_write_data[10*x + 80 +: 10] = filtered[0][x];
-          dsy_write_data[10*x + 120 +: 10] = filtered[1][x];
+          dsy_write_data[10*x       +: 10] = held[0][x];
+          dsy_write_data[10*x + 40  +: 10] = held[1][x];
+          dsy_write_data[10*x + 80  +: 10] = word_rows[0][x];
+          dsy_write_data[10*x + 120 +: 10] = word_rows[1][x];
         end
       end
 
-      assign colkeep_write_data = {filtered[1][3], filtered[0][3], held[1][3], held[0][3]};
+      assign colkeep_write_data = {word_rows[1][3], word_rows[0][3], held[1][3], held[0][3]};
     end else begin : g_word_one_row
       logic [9:0] held [3][4];
 
       for (genvar row = 0; row < 3; row++) begin : g_held_row
-        logic held_clock;
+        logic       held_clock;
+        logic [9:0] samples [4];
 
         clock_gate u_gate (
           .clk         (clk_core),
-          .enable      ((stage_valid & ({stage_second, stage_phase} == row)) | gate_open),
+          .enable      ((word_valid & ({word_second, word_phase} == row)) | gate_open),
           .test_enable (scan_en),
           .gated_clk   (held_clock)
         );
 
-        logic [9:0] samples [4];
-
         always_ff @(posedge held_clock) begin
-          samples <= filtered[0];
+          samples <= word_rows[0];
         end
 
         assign held[row] = samples;
       end
 
-      assign word_done = stage_valid & stage_second & stage_phase;
+      assign word_done = word_valid & word_second & word_phase;
+      assign ring_done = stage_valid & stage_second & stage_phase;
 
       always_comb begin
         for (int x = 0; x < 4; x++) begin
-          dsy_write_data[10*x      +: 10] = held[0][x];
-          dsy_write_data[10*x + 40 +: 10] = held[1][x];
-          dsy_write_data[10*x + 80 +: 10] = held[2][x];
-          dsy_write_data[10*x + 120 +: 10] = filtered[0][x];
+          dsy_write_data[10*x       +: 10] = held[0][x];
+          dsy_write_data[10*x + 40  +: 10] = held[1][x];
+          dsy_write_data[10*x + 80  +: 10] = held[2][x];
+          dsy_write_data[10*x + 120 +: 10] = word_rows[0][x];
         end
       end
 
-      assign colkeep_write_data = {filtered[0][3], held[2][3], held[1][3], held[0][3]};
+      assign colkeep_write_data = {word_rows[0][3], held[2][3], held[1][3], held[0][3]};
     end
   endgenerate
 
-  // write ports towards the stores
+  // drive the store ports
   assign dsy_write_valid     = word_done;
-  assign dsy_write_bank      = stage_parity;
-  assign dsy_write_address   = {stage_by, stage_bx};
-  assign colkeep_write_valid = word_done & (stage_bx == 4'd15);
-  assign colkeep_write_slot  = stage_colslot;
-  assign colkeep_write_group = stage_by;
-  assign dsyr_write_valid    = word_done & (stage_by == 4'd15);
+  assign dsy_write_bank      = word_parity;
+  assign dsy_write_address   = {word_by, word_bx};
+  assign colkeep_write_valid = word_done & (word_bx == 4'd15);
+  assign colkeep_write_slot  = word_colslot;
+  assign colkeep_write_group = word_by;
+  assign dsy_ctu_done        = word_done & word_last;
+  assign dsyr_write_valid    = ring_done & (stage_by == 4'd15);
   assign dsyr_write_slot     = stage_parity;
   assign dsyr_write_block    = stage_bx;
   assign dsyr_write_data     = stage_ring;
-  assign dsy_ctu_done        = word_done & stage_last;
 
 endmodule

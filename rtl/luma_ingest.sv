@@ -22,6 +22,7 @@ module luma_ingest #(
   output logic         beat_first,
   output logic [319:0] beat_data,
   output logic [16:0]  beat_header,
+  output logic         beat_left_edge,
   output logic         half_valid,
   output logic [7:0]   half_address,
   output logic         half_high,
@@ -29,16 +30,18 @@ module luma_ingest #(
   output logic         half_last
 );
 
-  logic [319:0] entry_data [2];
-  logic [15:0]  entry_mode [2];
-  logic [16:0]  entry_header [2];
-  logic [1:0]   entry_valid;
-  logic [1:0]   entry_valid_next;
-  logic         write_pointer;
-  logic         read_pointer;
-  logic         push;
-  logic         head_valid;
+  logic [319:0] spare_data;
+  logic [15:0]  spare_mode;
+  logic [16:0]  spare_header;
+  logic         spare_left_edge;
+  logic         spare_valid;
+  logic         spare_valid_next;
   logic [15:0]  head_mode;
+  logic         head_valid;
+  logic         head_valid_next;
+  logic         head_load;
+  logic         input_left_edge;
+  logic         push;
   logic         head_second;
   logic [3:0]   head_by;
   logic         head_last;
@@ -48,51 +51,59 @@ module luma_ingest #(
   logic         start_ok;
   logic [15:0]  first_modes;
 
-  // skid buffer of two beats
-  assign push       = luma_valid & luma_ready;
-  assign luma_close = push & luma_hdr[15] & luma_hdr[16];
+  // keep the head beat in flops and one spare behind it
+  assign push            = luma_valid & luma_ready;
+  assign luma_close      = push & luma_hdr[15] & luma_hdr[16];
+  assign input_left_edge = (luma_hdr[12:8] == 5'd0) & (luma_hdr[3:0] == 4'd0);
+  assign head_load       = beat_pop | ~head_valid;
+
+  // The spare is full only while the head is, and luma_ready is low then, so it loads whenever it is empty.
+  always_ff @(posedge clk_core) begin
+    if (!spare_valid) begin
+      spare_data      <= luma_data;
+      spare_mode      <= luma_mode;
+      spare_header    <= luma_hdr;
+      spare_left_edge <= input_left_edge;
+    end
+  end
 
   always_ff @(posedge clk_core) begin
-    for (int entry = 0; entry < 2; entry++) begin
-      if (luma_ready && write_pointer == entry[0]) begin
-        entry_data[entry]   <= luma_data;
-        entry_mode[entry]   <= luma_mode;
-        entry_header[entry] <= luma_hdr;
+    if (head_load) begin
+      if (spare_valid) begin
+        beat_data      <= spare_data;
+        head_mode      <= spare_mode;
+        beat_header    <= spare_header;
+        beat_left_edge <= spare_left_edge;
+      end else begin
+        beat_data      <= luma_data;
+        head_mode      <= luma_mode;
+        beat_header    <= luma_hdr;
+        beat_left_edge <= input_left_edge;
       end
     end
   end
 
-  always_comb begin
-    for (int entry = 0; entry < 2; entry++) begin
-      entry_valid_next[entry] = entry_valid[entry];
-      if (beat_pop && read_pointer == entry[0]) begin
-        entry_valid_next[entry] = 1'b0;
-      end
-      if (push && write_pointer == entry[0]) begin
-        entry_valid_next[entry] = 1'b1;
-      end
-    end
-  end
+  assign head_valid_next  = head_load ? (spare_valid | push) : 1'b1;
+  assign spare_valid_next = spare_valid ? ~head_load : (push & ~head_load);
 
   always_ff @(posedge clk_core) begin
     if (lane_rst) begin
-      entry_valid   <= 2'b00;
-      write_pointer <= 1'b0;
-      read_pointer  <= 1'b0;
-      luma_ready    <= 1'b0;
-      port_closed   <= 1'b1;
+      head_valid  <= 1'b0;
+      spare_valid <= 1'b0;
+      luma_ready  <= 1'b0;
+      port_closed <= 1'b1;
     end else begin
-      entry_valid   <= entry_valid_next;
-      write_pointer <= write_pointer ^ push;
-      read_pointer  <= read_pointer ^ beat_pop;
-      luma_ready    <= ~mbist_hold & ~&entry_valid_next & start_ok;
+      head_valid  <= head_valid_next;
+      spare_valid <= spare_valid_next;
+      luma_ready  <= ~mbist_hold & ~(head_valid_next & spare_valid_next) & start_ok;
       if (push) begin
         port_closed <= luma_hdr[15] & luma_hdr[16];
       end
     end
   end
 
-  // take the first beat of CTU k only after the chroma side ended CTU k-2
+  // Hold the first beat of a CTU at the port until the chroma side has ended the CTU two before it. The last
+  // accepted beat tells whether the next one starts a CTU, so no header is needed.
   always_comb begin
     if (luma_close) begin
       start_ok = (luma_lead == 2'd0);
@@ -103,17 +114,13 @@ module luma_ingest #(
     end
   end
 
-  // present the head beat
-  assign head_valid  = entry_valid[read_pointer];
-  assign beat_data   = entry_data[read_pointer];
-  assign beat_header = entry_header[read_pointer];
-  assign head_mode   = entry_mode[read_pointer];
+  // decode the head beat
   assign head_by     = beat_header[7:4];
   assign head_last   = beat_header[15];
   assign head_second = beat_header[16];
   assign beat_first  = ~ctu_open;
 
-  // hold back beats that depend on other units
+  // hold beats for other units
   assign blocked = bist_active
                  | (head_second & ~mode_ready)
                  | (head_second & (head_by == 4'd15) & ring_slot_busy[luma_parity]);
@@ -126,7 +133,7 @@ module luma_ingest #(
     end else begin : g_half_rate
       logic phase;
 
-      // each beat takes two cycles of the filter
+      // give each beat two filter cycles
       always_ff @(posedge clk_core) begin
         if (lane_rst) begin
           phase <= 1'b0;
@@ -150,7 +157,7 @@ module luma_ingest #(
     end
   end
 
-  // collect the four modes of a block
+  // collect a block's modes
   always_ff @(posedge clk_core) begin
     if (beat_pop && !head_second) begin
       first_modes <= head_mode;

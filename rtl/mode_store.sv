@@ -31,8 +31,7 @@ module mode_store (
     MERGE_WRITE
   } merge_state_t;
 
-  logic               gate_open;
-  logic               drop;
+  logic               clear;
   logic [ENTRIES-1:0] entry_valid;
   logic [ENTRIES-1:0] entry_full;
   logic [ENTRIES-1:0] entry_high;
@@ -53,12 +52,15 @@ module mode_store (
   logic               flush_parity;
   logic [ENTRIES-1:0] flush_open;
   logic [ENTRIES-1:0] flush_pick;
+  logic               flush_active;
+  logic [ENTRIES-1:0] flush_chosen;
   logic               flush_start;
   logic               flush_done;
-  logic               flush_parity_next;
-  logic               flush_next;
-  logic               open_left_next;
-  logic [ENTRIES-1:0] parity_next;
+  logic               waiting_valid;
+  logic [7:0]         waiting_address;
+  logic               waiting_high;
+  logic [31:0]        waiting_data;
+  logic               waiting_clock;
 
   logic               write_pick_valid;
   logic [2:0]         write_pick;
@@ -68,7 +70,6 @@ module mode_store (
   logic [ENTRIES-1:0] written;
   logic [ENTRIES-1:0] valid_next;
   logic [ENTRIES-1:0] full_next;
-  logic [ENTRIES-1:0] open_next;
   logic               pick_valid_next;
   logic [2:0]         pick_next;
 
@@ -88,10 +89,10 @@ module mode_store (
   logic [7:0]         port_address;
   logic [63:0]        port_data;
 
-  assign gate_open = lane_rst | bist_active;
-  assign drop      = lane_rst | bist_active;
+  // clear the buffers and open the gates in reset and MBIST
+  assign clear = lane_rst | bist_active;
 
-  // find the partner or a free entry
+  // find a partner or free entry
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       match[entry] = entry_valid[entry] & ~entry_full[entry] & (entry_address[entry] == half_address);
@@ -112,7 +113,7 @@ module mode_store (
   assign partner     = half_valid ? match : '0;
   assign take        = claim | partner;
 
-  // pick the lowest open entry of the ended CTU
+  // pick an open entry to flush
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       flush_open[entry] = entry_valid[entry] & ~entry_full[entry] & (entry_address[entry][7] == flush_parity);
@@ -126,7 +127,18 @@ module mode_store (
     end
   end
 
-  assign flush_start = flush_pending & (merge_state == MERGE_IDLE) & ~needs_merge & (|flush_open);
+  // Register the flush pick. Only the flush frees an open entry of the ended CTU, and the engine is busy for
+  // several cycles after each start, so the pick is never stale when it is used.
+  always_ff @(posedge clk_core) begin
+    if (clear) begin
+      flush_active <= 1'b0;
+    end else begin
+      flush_active <= flush_pending & (|flush_open);
+    end
+    flush_chosen <= flush_pick;
+  end
+
+  assign flush_start = flush_active & (merge_state == MERGE_IDLE);
 
   always_comb begin
     logic parity_busy;
@@ -134,12 +146,13 @@ module mode_store (
     for (int entry = 0; entry < ENTRIES; entry++) begin
       parity_busy = parity_busy | (entry_valid[entry] & (entry_address[entry][7] == flush_parity));
     end
-    flush_done = flush_pending & (merge_state == MERGE_IDLE) & ~parity_busy;
+    parity_busy = parity_busy | (waiting_valid & (waiting_address[7] == flush_parity));
+    flush_done  = flush_pending & (merge_state == MERGE_IDLE) & ~parity_busy;
   end
 
   assign mode_ctu_done = flush_done;
 
-  // share the port, fetch reads first
+  // share the port, fetch first
   assign merge_write = ~mode_rd_req & (merge_state == MERGE_WRITE);
   assign entry_write = ~mode_rd_req & (merge_state != MERGE_WRITE) & write_pick_valid;
   assign merge_read  = ~mode_rd_req & (merge_state == MERGE_READ) & ~write_pick_valid;
@@ -176,14 +189,14 @@ module mode_store (
   // update the entries
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      valid_next[entry] = (entry_valid[entry] & ~written[entry] & ~(flush_start & flush_pick[entry])) | claim[entry];
+      valid_next[entry] = (entry_valid[entry] & ~written[entry] & ~(flush_start & flush_chosen[entry])) | claim[entry];
       full_next[entry]  = ~claim[entry] & (entry_full[entry] | partner[entry]);
-      open_next[entry]  = valid_next[entry] & ~full_next[entry];
     end
+    // Leave the flush out of the write pick, since a flushed entry is never full.
     pick_valid_next = 1'b0;
     pick_next       = 3'd0;
     for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-      if (valid_next[entry] && full_next[entry]) begin
+      if ((entry_valid[entry] && entry_full[entry] && !written[entry]) || partner[entry]) begin
         pick_valid_next = 1'b1;
         pick_next       = 3'(entry);
       end
@@ -191,7 +204,7 @@ module mode_store (
   end
 
   always_ff @(posedge clk_core) begin
-    if (drop) begin
+    if (clear) begin
       entry_valid      <= '0;
       entry_full       <= '0;
       write_pick_valid <= 1'b0;
@@ -215,14 +228,14 @@ module mode_store (
 
     clock_gate u_low_gate (
       .clk         (clk_core),
-      .enable      ((take[entry] & ~half_high) | gate_open),
+      .enable      ((take[entry] & ~half_high) | clear),
       .test_enable (scan_en),
       .gated_clk   (low_clock)
     );
 
     clock_gate u_high_gate (
       .clk         (clk_core),
-      .enable      ((take[entry] & half_high) | gate_open),
+      .enable      ((take[entry] & half_high) | clear),
       .test_enable (scan_en),
       .gated_clk   (high_clock)
     );
@@ -242,16 +255,42 @@ module mode_store (
     assign entry_high_data[entry] = high_data;
   end
 
-  // read-modify-write of a lone half
-  assign merge_load = needs_merge | flush_start;
+  // Park a half that finds neither partner nor free entry. Only a parked half lowers mode_ready, so the lane
+  // stalls for the ninth open half and not for eight.
+  always_ff @(posedge clk_core) begin
+    if (clear) begin
+      waiting_valid <= 1'b0;
+    end else if (needs_merge) begin
+      waiting_valid <= 1'b1;
+    end else if (merge_state == MERGE_IDLE && !flush_active) begin
+      waiting_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_waiting_gate (
+    .clk         (clk_core),
+    .enable      (needs_merge | clear),
+    .test_enable (scan_en),
+    .gated_clk   (waiting_clock)
+  );
+
+  always_ff @(posedge waiting_clock) begin
+    waiting_address <= half_address;
+    waiting_high    <= half_high;
+    waiting_data    <= half_data;
+  end
+
+  // Merge the flushed entries ahead of a parked half. The flush frees entries, and a parked half of the next
+  // CTU could otherwise keep the engine from them.
+  assign merge_load = waiting_valid | flush_start;
 
   always_comb begin
-    load_address = half_address;
-    load_high    = half_high;
-    load_data    = half_data;
-    if (!needs_merge) begin
+    load_address = waiting_address;
+    load_high    = waiting_high;
+    load_data    = waiting_data;
+    if (flush_active) begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        if (flush_pick[entry]) begin
+        if (flush_chosen[entry]) begin
           load_address = entry_address[entry];
           load_high    = entry_high[entry];
           load_data    = entry_high[entry] ? entry_high_data[entry] : entry_low_data[entry];
@@ -286,7 +325,7 @@ module mode_store (
   end
 
   always_ff @(posedge clk_core) begin
-    if (drop) begin
+    if (clear) begin
       merge_state <= MERGE_IDLE;
     end else begin
       merge_state <= merge_state_next;
@@ -303,14 +342,14 @@ module mode_store (
     logic        read_half;
     logic [31:0] merge_next;
 
-    // the lone half loads first, the read fills the other one
+    // load the lone half, then the read
     assign own_half   = (merge_state == MERGE_IDLE) & merge_load & (load_high == half[0]);
     assign read_half  = (merge_state == MERGE_CAPTURE) & (merge_high != half[0]);
-    assign merge_next = own_half ? load_data : mode_rd_data[32*half +: 32];
+    assign merge_next = (merge_state == MERGE_CAPTURE) ? mode_rd_data[32*half +: 32] : load_data;
 
     clock_gate u_gate (
       .clk         (clk_core),
-      .enable      (own_half | read_half | gate_open),
+      .enable      (own_half | read_half | clear),
       .test_enable (scan_en),
       .gated_clk   (merge_clock)
     );
@@ -326,9 +365,9 @@ module mode_store (
     end
   end
 
-  // close the CTU once its halves are stored
+  // close the CTU
   always_ff @(posedge clk_core) begin
-    if (drop) begin
+    if (clear) begin
       flush_pending <= 1'b0;
     end else if (half_valid && half_last) begin
       flush_pending <= 1'b1;
@@ -340,22 +379,12 @@ module mode_store (
     end
   end
 
-  // stop new halves that could need the port while a merge holds it
-  always_comb begin
-    flush_parity_next = (half_valid & half_last) ? half_address[7] : flush_parity;
-    flush_next        = (flush_pending & ~flush_done) | (half_valid & half_last);
-    open_left_next    = 1'b0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      parity_next[entry] = claim[entry] ? half_address[7] : entry_address[entry][7];
-      open_left_next     = open_left_next | (open_next[entry] & (parity_next[entry] == flush_parity_next));
-    end
-  end
-
+  // lower mode_ready while a half is parked
   always_ff @(posedge clk_core) begin
-    if (drop) begin
+    if (clear) begin
       mode_ready <= 1'b0;
     end else begin
-      mode_ready <= ~&valid_next | ((merge_state_next == MERGE_IDLE) & ~(flush_next & open_left_next));
+      mode_ready <= ~needs_merge & ~(waiting_valid & ((merge_state != MERGE_IDLE) | flush_active));
     end
   end
 

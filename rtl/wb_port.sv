@@ -13,6 +13,7 @@ module wb_port (
   input  logic [14:0] wb_hdr,
   output logic        wb_ctu_end,
   input  logic        ring_chroma_busy,
+  input  logic        ctx_full,
 
   // bottom row of line 63 for the ring
   output logic        ring_row_valid,
@@ -49,7 +50,7 @@ module wb_port (
   assign wb_ctu_end = wb_valid & wb_ready & wb_hdr[14];
 
   always_ff @(posedge clk_core) begin
-    wb_ready <= ~wb_ctu_end & ~ring_chroma_busy & ~mbist_hold & ~lane_rst;
+    wb_ready <= ~(wb_ctu_end & ctx_full) & ~ring_chroma_busy & ~mbist_hold & ~lane_rst;
   end
 
   // capture the beat behind the port
