@@ -419,7 +419,9 @@ address    name        access  meaning
 ``0x020``  SCRATCH     R/W     32 bits kept for the host
 =========  ==========  ======  =============================================================================
 
-Other addresses read 0 and ignore writes. CONTROL reads 0. Macro ``n`` is macro ``n % 17`` of lane ``n / 17``, numbered
+Addresses are decoded in full, so other addresses (unaligned ones too) read 0 and ignore writes. CONTROL reads 0. A
+start clears DONE and FAIL. FAIL0 to FAIL3 keep the previous run's flags until the run's shift phase, so read them after
+DONE. CYCLES is 12 bits wide. Macro ``n`` is macro ``n % 17`` of lane ``n / 17``, numbered
 in the lane as: 0 to 4 dsY bank 0 (bits 31:0 to 159:128 of the word), 5 to 9 dsY bank 1, 10 mode store, 11 to 14 above
 store macros 0 to 3 (word index mod 4), 15 edge store Cb, 16 edge store Cr.
 
@@ -440,7 +442,8 @@ Writing CONTROL bit 0 starts a run, and BUSY rises. The controller then:
    ``mbist_in_hold``.
 
 BUSY then falls, DONE rises, FAIL shows whether any flag is set, and ``mbist_done`` and ``mbist_fail`` follow DONE and
-FAIL. The memory contents are lost, so the encoder restarts at a picture. A run takes under 3,000 core cycles.
+FAIL. The memory contents are lost, so the encoder restarts at a picture. A run takes about 2,710 core cycles with idle lanes, and waits as long as a lane has an accepted fetch
+unanswered.
 
 Resets
 ------
@@ -462,5 +465,7 @@ A core reset during a register access ends that access with ``reg_rdata = 0xFFFF
 core in reset through a synchronized flag and raises ``reg_ack`` if it has not answered yet. The core side, once out of
 reset, acts only on a request that rises after its reset ends, and answers a request that was already high with the
 same value and no register effect. So no access is done twice, and a write that overlaps a core reset leaves nothing
-behind, since the reset clears the registers. A register reset during an access lowers ``reg_ack`` at once, and the core
-side finishes the access on its own. Whether a write that the core side had already seen takes effect is free.
+behind, since the reset clears the registers. A register reset during an access lowers ``reg_ack`` by the third ``clk_reg`` edge after ``rst_reg_n``
+falls, and the core side finishes the access on its own. An access that starts while the register side still sees the
+core in reset (up to about three ``clk_reg`` cycles after the core reset ends) is answered with ``0xFFFF_FFFF`` and not
+passed on. Whether a write that the core side had already seen takes effect is free.
