@@ -1,0 +1,45 @@
+# Tool bindings
+
+# Synthesis
+SYNTH_EXE    := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_EFFORT ?= 2
+SYNTHESIZE    = $(SYNTH_EXE) $(SYNTH_SCRIPT)
+
+# Place and route, also as the flow's OpenROAD
+PNR_EXE := $(shell command -v laypnr)
+PNR      = $(PNR_EXE) -exit -no_init -threads $(THREADS)
+
+# Equivalence
+EQUIV_EXE := eqcheck
+EQUIV_REF  = $(SYNTH_EXE) ref
+
+# Prove a layout netlist equal to its RTL.  The checker refuses paths through
+# links and inputs in its own folder, so it runs in the real folder with the
+# inputs one folder below.  Only exit 0 is a proof.  An x that the reference
+# names (an undriven net, a read past the end of an array) may take any value,
+# as gatesyn ref asks; the recipe lists those findings.
+# $(1) folder, $(2) top, $(3) RTL, $(4) netlist, $(5) libraries, $(6) clocks,
+# $(7) held inputs as name:value, $(8) outputs the netlist lacks, $(9) stages folder,
+# $(10) reset as name:value, $(11) reset cycles
+define equivalence_check
+	rm -rf $(1)/in && mkdir -p $(1)/in
+	$(EQUIV_REF) --top $(2) $(foreach lib,$(5),--lib $(lib)) $(foreach port,$(8),--remove-port $(port)) \
+	  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(3) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
+	@grep -E "^(x|undriven|full_case|parallel_case) " $(1)/in/ref.findings | sed 's/^/reference finding: /' || true
+	cp $(4) $(1)/in/net.v
+	cp -r $(9) $(1)/in/stages
+	sed -e "s|@TOP@|$(2)|" \
+	    -e "s|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(5),'$(lib)')))|" \
+	    -e "s|@CLOCKS@|$(subst $(space),$(comma)$(space),$(strip $(foreach clock,$(6),'$(clock)')))|" \
+	    -e "s|@CONSTANTS@|$(subst :,: ,$(subst $(space),$(comma)$(space),$(strip $(7))))|" \
+	    -e "s|@RESET@|$(subst :,: ,$(10))|" -e "s|@RESET_CYCLES@|$(11)|" \
+	    -e "s|@THREADS@|$(THREADS)|" -e "s|@WALL@|$(EQUIV_WALL)|" tools/eqcheck_job.yaml > $(1)/job.yaml
+	cd $$(realpath $(1)) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; status=$$?; \
+	  tail -15 run.log; echo "Equivalence check of $(2) ended with exit $$status"; exit $$status
+endef
+
+comma := ,
+space := $(subst ,, )
+EQUIV_WALL ?= 3600
+OPENROAD_EXE := $(PNR_EXE)
