@@ -1,0 +1,31 @@
+# chroma_stage floorplan settings
+
+# Outline from the partition's size
+export PRE_FLOORPLAN_TCL  = $(STAGE_FLOW)/outline.tcl
+export STAGE_LANES        = 0 5 1 4 2 3
+export STAGE_MIRRORED     = 5 4 3
+export STAGE_LANE_NAME    = u_lane%d
+export STAGE_CHANNEL      = 8
+export STAGE_NORTH_STRIP  = 20
+export STAGE_SIDE_STRIP   = 6
+export STAGE_SOUTH_STRIP  = 6
+export STAGE_CORE_MARGIN  = 0.54
+
+# Scan flops
+export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
+
+# Partitions
+export MACRO_PLACEMENT_TCL = $(STAGE_FLOW)/macros.tcl
+export MACRO_ROWS_HALO_X   = 0.54
+export MACRO_ROWS_HALO_Y   = 1.08
+export TAPCELL_TCL         = $(COMMON_FLOW)/tapcell.tcl
+
+# Keep the rows of the side strips, which are short but each get a tap at
+# their end, for the port buffers.
+export ROW_MIN_WIDTH       = 3
+
+# Power grid
+export PDN_TCL          = $(STAGE_FLOW)/pdn.tcl
+export STAGE_M7_PITCH   = 10.8
+export STAGE_M8_PITCH   = 21.6
+export STAGE_M9_PITCH   = 21.6

@@ -1,0 +1,23 @@
+# chroma_stage placement settings
+
+export PLACE_DENSITY        = 0.55
+export PRE_IO_PLACEMENT_TCL = $(STAGE_FLOW)/pins.tcl
+
+# Port buffers are placed by hand in the side strips, so the flow's own
+# buffering is off.  Timing-driven placement strings rebuffers along the
+# lane-to-lane nets through distant rows, so it is off at the top.
+export PRE_GLOBAL_PLACE_TCL = $(STAGE_FLOW)/port_buffers.tcl
+export DONT_BUFFER_PORTS    = 1
+export STAGE_PORT_BUFFER    = BUFx4_ASAP7_75t_L
+export GPL_TIMING_DRIVEN    = 0
+export STAGE_LANE_RESET     = rst_core_n
+
+# Scan: the top's own flops form the head of each chain, which then runs
+# through the lanes as the RTL joins them.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+export SCAN_CHAINS      = 8
+export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
+export SCAN_END_LOCKUP  = 1
+export SCAN_BAND        = 2.16
+export SCAN_SYNC_FIRST  = *stage1*
+export SCAN_JOIN_INST   = u_lane0

@@ -1,0 +1,242 @@
+# Scan chain stitching by location
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set chain_count $::env(SCAN_CHAINS)
+set band [expr {round($::env(SCAN_BAND) * $dbu)}]
+
+proc clock_root {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[$net getBTermCount] > 0} {
+      return [[$net get1stBTerm] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [$inst getName]
+    }
+  }
+  return [$net getName]
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $name]
+  if {$port eq "NULL"} {
+    utl::error FLW 920 "Scan stitch: no port $name"
+  }
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $port connect $net
+  }
+  return $net
+}
+
+# Drop a tie cell that no longer drives anything
+proc remove_lone_tie {net} {
+  set loads 0
+  set ties {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      lappend ties [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [$net getBTermCount] == 0} {
+    foreach tie $ties {
+      odb::dbInst_destroy $tie
+    }
+    odb::dbNet_destroy $net
+  }
+}
+
+# Split flops into strips of equal count from west to east, each ordered as a
+# serpentine from north to south, so that chains run from the north edge to
+# the south edge in short hops.
+proc strips {flops count band} {
+  set placed {}
+  foreach inst $flops {
+    lassign [center $inst] x y
+    lappend placed [list $inst $x $y]
+  }
+  set placed [lsort -integer -index 1 $placed]
+  set total [llength $placed]
+  set result {}
+  for {set k 0} {$k < $count} {incr k} {
+    set first [expr {($k * $total) / $count}]
+    set last [expr {(($k + 1) * $total) / $count - 1}]
+    set strip [lsort -integer -decreasing -index 2 [lrange $placed $first $last]]
+    set ordered {}
+    set row {}
+    set row_top {}
+    set direction 0
+    foreach item $strip {
+      if {$row_top ne "" && $row_top - [lindex $item 2] > $band} {
+        lappend ordered {*}[lsort -integer {*}[expr {$direction ? "-decreasing" : ""}] -index 1 $row]
+        set direction [expr {!$direction}]
+        set row {}
+        set row_top {}
+      }
+      if {$row_top eq ""} {
+        set row_top [lindex $item 2]
+      }
+      lappend row $item
+    }
+    lappend ordered {*}[lsort -integer {*}[expr {$direction ? "-decreasing" : ""}] -index 1 $row]
+    set names {}
+    foreach item $ordered {
+      lappend names [lindex $item 0]
+    }
+    lappend result $names
+  }
+  return $result
+}
+
+proc add_lockup {name clock_net location} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(SCAN_LOCKUP_CELL)]
+  set latch [odb::dbInst_create $block $master $name]
+  [$latch findITerm CLK] connect $clock_net
+  $latch setLocation {*}$location
+  $latch setPlacementStatus PLACED
+  return $latch
+}
+
+# Group the scan flops by the clock tree that they hang on
+set domains [dict create]
+set flop_count 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  dict lappend domains $root $inst
+  incr flop_count
+}
+set domain_names [lsort [dict keys $domains]]
+foreach root $domain_names {
+  puts "Scan stitch: [llength [dict get $domains $root]] flops on the clock tree of $root"
+}
+
+# Cut each domain into one segment per chain
+set segments [dict create]
+foreach root $domain_names {
+  dict set segments $root [strips [dict get $domains $root] $chain_count $band]
+}
+
+# Keep the first stage of a synchronizer away from the end of a segment,
+# where it would drive a lockup latch or a port.
+set sync_pattern $::env(SCAN_SYNC_FIRST)
+foreach root $domain_names {
+  set fixed {}
+  foreach segment [dict get $segments $root] {
+    set last [expr {[llength $segment] - 1}]
+    for {set i $last} {$i > 0 && [string match $sync_pattern [[lindex $segment $i] getName]]} {incr i -1} {
+      set segment [lreplace $segment [expr {$i - 1}] $i [lindex $segment $i] [lindex $segment [expr {$i - 1}]]]
+    }
+    lappend fixed $segment
+  }
+  dict set segments $root $fixed
+}
+
+# Stitch
+set lengths {}
+set latches 0
+for {set k 0} {$k < $chain_count} {incr k} {
+  set previous [port_net "$::env(SCAN_IN_PORT)\[$k\]"]
+  set length 0
+  set index 0
+  set last_flop ""
+  foreach root $domain_names {
+    set segment [lindex [dict get $segments $root] $k]
+    if {[llength $segment] == 0} {
+      continue
+    }
+    if {$last_flop ne ""} {
+      # The chain leaves one clock tree for another here.
+      set latch [add_lockup "scan_lockup_${k}_$index" [[$last_flop findITerm CLK] getNet] [$last_flop getLocation]]
+      [$latch findITerm D] connect $previous
+      set previous [output_net $latch Q]
+      incr latches
+      incr index
+    }
+    foreach inst $segment {
+      set scan_input [$inst findITerm SI]
+      if {[$scan_input getNet] ne "NULL"} {
+        $scan_input disconnect
+      }
+      $scan_input connect $previous
+      set previous [output_net $inst QN]
+      incr length
+      set last_flop $inst
+    }
+  }
+  if {$last_flop ne "" && $::env(SCAN_END_LOCKUP)} {
+    # A lockup latch at the end lets the chain be joined to one on any other tree.
+    set latch [add_lockup "scan_lockup_${k}_end" [[$last_flop findITerm CLK] getNet] [$last_flop getLocation]]
+    [$latch findITerm D] connect $previous
+    set previous [output_net $latch Q]
+    incr latches
+  }
+  if {[info exists ::env(SCAN_JOIN_INST)] && $::env(SCAN_JOIN_INST) ne ""} {
+    # At the top the chain goes on into the first partition, which the RTL
+    # already joins to the others and to the scan output.
+    set join [$block findInst $::env(SCAN_JOIN_INST)]
+    set join_pin [expr {$join eq "NULL" ? "NULL" : [$join findITerm "$::env(SCAN_IN_PORT)\[$k\]"]}]
+    if {$join_pin eq "NULL"} {
+      utl::error FLW 923 "Scan stitch: no pin $::env(SCAN_JOIN_INST)/$::env(SCAN_IN_PORT)\[$k\]"
+    }
+    if {[$join_pin getNet] ne "NULL"} {
+      $join_pin disconnect
+    }
+    $join_pin connect $previous
+  } else {
+    set out_port [$block findBTerm "$::env(SCAN_OUT_PORT)\[$k\]"]
+    if {$out_port eq "NULL"} {
+      utl::error FLW 921 "Scan stitch: no port $::env(SCAN_OUT_PORT)\[$k\]"
+    }
+    set old_net [$out_port getNet]
+    if {$old_net ne "NULL"} {
+      $out_port disconnect
+      remove_lone_tie $old_net
+    }
+    $out_port connect $previous
+  }
+  lappend lengths $length
+}
+
+# Join the new latches to the supplies
+global_connect
+
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+puts "Scan stitch: $chain_count chains over $flop_count flops, lengths $lengths, $latches lockup latches"
+if {$shortest == 0 || $longest > 1.1 * $shortest} {
+  utl::error FLW 922 "Scan stitch: chains are not balanced within 10%"
+}

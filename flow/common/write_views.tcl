@@ -1,0 +1,16 @@
+# Abstract and timing view of a placed partition
+
+foreach lib $::env(VIEW_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(VIEW_DB)
+
+# Leave the drivers out of the constraints: a driver on the clock port would
+# enter every arc of the view.
+set ::skip_drivers 1
+read_sdc $::env(VIEW_SDC)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name $::env(VIEW_LIBRARY) $::env(VIEW_LIB)
+write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
