@@ -29,12 +29,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.84175, "target_ns": 0.84175},
-    {"port": "clk_reg", "period_ns": 6.734, "target_ns": 6.734}
+    {
+      "port": "clk_core",
+      "period_ns": 0.84175,
+      "target_ns": 0.84175
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 6.734,
+      "target_ns": 6.734
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_reg_n", "active": "low", "sync": false}
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "chroma_stage_tb",
@@ -46,21 +62,43 @@
     ],
     "inc": [],
     "plusargs": [
-      "+test=workload",
-      "+test=mbist",
-      "+test=resets",
-      "+test=pictures",
-      "+test=backpressure",
-      "+test=blocks",
-      "+test=params",
-      "+test=ring"
+      "+test=workload +seed=1",
+      "+test=mbist +seed=2",
+      "+test=mbist_traffic +seed=3",
+      "+test=resets +seed=4",
+      "+test=reg_resets +seed=5",
+      "+test=pictures +seed=6",
+      "+test=backpressure +seed=7",
+      "+test=blocks +seed=8",
+      "+test=params +seed=9",
+      "+test=ring +seed=10",
+      "+test=modes +seed=11"
     ]
   },
   "spec": "doc/plan.rst",
-  "model": ["model/chroma_lane_model_pkg.sv", "model/chroma_stage_model_pkg.sv"],
-  "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeregfile_32x46", "chroma_lane"],
+  "model": [
+    "model/chroma_lane_model_pkg.sv",
+    "model/chroma_stage_model_pkg.sv"
+  ],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeregfile_32x46",
+    "chroma_lane"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/chroma_stage/config.mk", "sdc": ["constraints/chroma_stage_func.sdc"]},
-  "goal": {"figure": "period_ns", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/chroma_stage/config.mk",
+    "sdc": [
+      "constraints/chroma_stage_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "period_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
