@@ -69,6 +69,7 @@ module chroma_lane (
 
   // lane control
   logic         lane_rst;
+  logic         reset_pending;
   logic         mbist_hold;
   logic         bist_active;
   logic         bist_req;
@@ -218,6 +219,7 @@ module chroma_lane (
     .mbist_out_status (mbist_out_status),
     .mbist_out_idle   (mbist_out_idle),
     .lane_rst         (lane_rst),
+    .reset_pending    (reset_pending),
     .mbist_hold       (mbist_hold),
     .bist_active      (bist_active),
     .bist_req         (bist_req),
@@ -230,6 +232,7 @@ module chroma_lane (
   luma_ingest #(.DS_WIDTH(DS_WIDTH)) u_luma_ingest (
     .clk_core       (clk_core),
     .lane_rst       (lane_rst),
+    .reset_pending  (reset_pending),
     .mbist_hold     (mbist_hold),
     .bist_active    (bist_active),
     .luma_valid     (luma_valid),
@@ -361,6 +364,7 @@ module chroma_lane (
   link_rx u_link_rx (
     .clk_core          (clk_core),
     .lane_rst          (lane_rst),
+    .reset_pending     (reset_pending),
     .mbist_hold        (mbist_hold),
     .bist_active       (bist_active),
     .scan_en           (scan_en),
@@ -426,6 +430,7 @@ module chroma_lane (
   wb_port u_wb_port (
     .clk_core          (clk_core),
     .lane_rst          (lane_rst),
+    .reset_pending     (reset_pending),
     .mbist_hold        (mbist_hold),
     .bist_active       (bist_active),
     .scan_en           (scan_en),
@@ -473,6 +478,7 @@ module chroma_lane (
   fetch_pipe u_fetch_pipe (
     .clk_core          (clk_core),
     .lane_rst          (lane_rst),
+    .reset_pending     (reset_pending),
     .mbist_hold        (mbist_hold),
     .fetch_req_valid   (fetch_req_valid),
     .fetch_req_ready   (fetch_req_ready),

@@ -2,6 +2,7 @@
 module fetch_pipe (
   input  logic         clk_core,
   input  logic         lane_rst,
+  input  logic         reset_pending,
   input  logic         mbist_hold,
 
   // fetch port
@@ -121,7 +122,7 @@ module fetch_pipe (
   assign request_accept = fetch_req_valid & fetch_req_ready;
 
   always_ff @(posedge clk_core) begin
-    fetch_req_ready <= fetch_allow_next & ~mbist_hold & ~lane_rst;
+    fetch_req_ready <= fetch_allow_next & ~mbist_hold & ~lane_rst & ~reset_pending;
   end
 
   always_ff @(posedge clk_core) begin

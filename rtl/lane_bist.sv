@@ -29,6 +29,7 @@ module lane_bist (
   output logic         mbist_out_status,
   output logic         mbist_out_idle,
   output logic         lane_rst,
+  output logic         reset_pending,
   output logic         mbist_hold,
   output logic         bist_active,
   output logic         bist_req,
@@ -63,6 +64,9 @@ module lane_bist (
   end
 
   assign lane_rst = reset_stage2 | clear_q;
+
+  // Lower the readies a cycle ahead of the reset, so no port takes a transfer that the reset then drops.
+  assign reset_pending = reset_stage1;
 
   // register the command ring
   always_ff @(posedge clk_core) begin

@@ -2,6 +2,7 @@
 module link_rx (
   input  logic        clk_core,
   input  logic        lane_rst,
+  input  logic        reset_pending,
   input  logic        mbist_hold,
   input  logic        bist_active,
   input  logic        scan_en,
@@ -103,7 +104,7 @@ module link_rx (
     if (lane_rst) begin
       link_in_ready <= 1'b0;
     end else begin
-      link_in_ready <= ~mbist_hold & ~&entry_valid_next;
+      link_in_ready <= ~mbist_hold & ~reset_pending & ~&entry_valid_next;
     end
   end
 

@@ -4,6 +4,7 @@ module luma_ingest #(
 ) (
   input  logic         clk_core,
   input  logic         lane_rst,
+  input  logic         reset_pending,
   input  logic         mbist_hold,
   input  logic         bist_active,
   input  logic         luma_valid,
@@ -95,7 +96,7 @@ module luma_ingest #(
     end else begin
       head_valid  <= head_valid_next;
       spare_valid <= spare_valid_next;
-      luma_ready  <= ~mbist_hold & ~(head_valid_next & spare_valid_next) & start_ok;
+      luma_ready  <= ~mbist_hold & ~reset_pending & ~(head_valid_next & spare_valid_next) & start_ok;
       if (push) begin
         port_closed <= luma_hdr[15] & luma_hdr[16];
       end

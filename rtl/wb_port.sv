@@ -2,6 +2,7 @@
 module wb_port (
   input  logic        clk_core,
   input  logic        lane_rst,
+  input  logic        reset_pending,
   input  logic        mbist_hold,
   input  logic        bist_active,
   input  logic        scan_en,
@@ -50,7 +51,7 @@ module wb_port (
   assign wb_ctu_end = wb_valid & wb_ready & wb_hdr[14];
 
   always_ff @(posedge clk_core) begin
-    wb_ready <= ~(wb_ctu_end & ctx_full) & ~ring_chroma_busy & ~mbist_hold & ~lane_rst;
+    wb_ready <= ~(wb_ctu_end & ctx_full) & ~ring_chroma_busy & ~mbist_hold & ~lane_rst & ~reset_pending;
   end
 
   // capture the beat behind the port
