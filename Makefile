@@ -126,18 +126,37 @@ $(LANE)/equivalence/passed: $(LANE)/placed.def $(LANE)/synth.v
 	$(call equivalence_check,$(LANE)/equivalence,chroma_lane,$(LANE_RTL),$(LANE)/equivalence/placed_noscan.v,$(CELL_LIBS) $(MACRO_LIBS),clk_core,scan_en:0 scan_mode:0,scan_out,$(LANE)/stages,rst_core_n:0,32)
 	touch $@
 
-# Views of the placed partition for the top: abstract and slow-corner timing
+# Views of the placed partition for the top: abstract, and timing at each
+# corner in a session of its own, so that no corner's delays reach another's
+# view.  The constraints lose their driver line, which would otherwise enter
+# every arc through the clock port.
+corner_libs = $(foreach vt,LVT SLVT,\
+                $(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+                $(KIT_LIBS)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(KIT_LIBS)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                $(KIT_LIBS)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(KIT_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+VIEW_CORNERS  := SS TT FF
 LANE_VIEW_LEF := $(LANE)/chroma_lane.lef
-LANE_VIEW_LIB := $(LANE)/chroma_lane_SS.lib
+LANE_VIEW_SDC := $(LANE)/views.sdc
+LANE_VIEW_LIB  := $(LANE)/chroma_lane_SS.lib
+LANE_VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(LANE)/chroma_lane_$(corner).lib)
 
 .PHONY: lane-views
-lane-views: $(LANE_VIEW_LEF)
+lane-views: $(LANE_VIEW_LEF) $(LANE_VIEW_LIBS)
 
-$(LANE_VIEW_LEF): $(LANE)/placed.def
+$(LANE_VIEW_SDC): $(LANE_SDC)
+	@mkdir -p $(dir $@)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(LANE_VIEW_LEF) $(LANE_VIEW_LIBS) &: $(LANE)/placed.def $(LANE_VIEW_SDC)
 	@echo "Views of chroma_lane"
-	VIEW_LIBS="$(CELL_LIBS) $(MACRO_LIBS)" VIEW_DB=$(LANE_RESULTS)/3_place.odb VIEW_SDC=$(LANE_SDC) \
-	VIEW_LIBRARY=chroma_lane_SS VIEW_LIB=$(LANE_VIEW_LIB) VIEW_LEF=$@ \
-	  $(PNR) flow/common/write_views.tcl > $(LANE)/views.log 2>&1 || { tail -20 $(LANE)/views.log; exit 1; }
+	@for corner in $(VIEW_CORNERS); do \
+	  case $$corner in SS) libs="$(call corner_libs,SS)";; TT) libs="$(call corner_libs,TT)";; FF) libs="$(call corner_libs,FF)";; esac; \
+	  VIEW_LIBS="$$libs $(MACRO_LIBS)" VIEW_DB=$(LANE_RESULTS)/3_place.odb VIEW_SDC=$(LANE_VIEW_SDC) \
+	  VIEW_LIBRARY=chroma_lane_$$corner VIEW_LIB=$(LANE)/chroma_lane_$$corner.lib VIEW_LEF=$(LANE_VIEW_LEF) \
+	    $(PNR) flow/common/write_views.tcl > $(LANE)/views_$$corner.log 2>&1 || { tail -20 $(LANE)/views_$$corner.log; exit 1; }; \
+	done
 
 # ---------------------------------------------------------------------------
 # chroma_stage

@@ -5,9 +5,6 @@ foreach lib $::env(VIEW_LIBS) {
 }
 read_db $::env(VIEW_DB)
 
-# Leave the drivers out of the constraints: a driver on the clock port would
-# enter every arc of the view.
-set ::skip_drivers 1
 read_sdc $::env(VIEW_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 estimate_parasitics -placement
