@@ -311,3 +311,10 @@ signoff-early-stage: $(STAGE)/synth.v
 
 print-%:
 	@echo '$($*)'
+
+# Small layout pictures for the run records, drawn from the placed DEFs
+.PHONY: pictures
+pictures: $(LANE)/placed.def
+	@mkdir -p runs
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=1200 PICTURE_LEFS="$(LANE_LEFS)" PICTURE_DEF=$(LANE)/placed.def PICTURE_PNG=runs/chroma_lane_placed.png \
+	  openroad -exit -no_init -threads $(THREADS) flow/common/picture.tcl > $(LANE)/picture_small.log 2>&1
