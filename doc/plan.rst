@@ -203,12 +203,24 @@ clock pin early by that delay, so that the partitions' port flops arrive within 
 Floorplan
 ---------
 
-The figures below are the first estimate. The first synthesis replaces them, and the outline is fixed at RTL freeze
-from 54% starting utilization in the partitions.
+The first estimate counted about 7,800 flops and 16,000 other cells per lane. The first synthesis of the full design
+(run lane-synth, commit d4970ac) replaced it, and the synthesis at commit 124b61c, with every store that the interface
+needs, gives:
 
-Cells: about 11,500 scan flops (0.3645 um2 each, 4,190 um2) and about 18,000 other cells (0.09 um2, 1,620 um2), so about
-5,800 um2 of standard cells. Macros: ``10 x 351.1 + 5 x 702.2 + 2 x 102.1 = 7,226`` um2. At 54% the partition core is
-about 24,100 um2, for example 236 x 102 um.
+=====================  ================  ==============================================
+level                  cells             notes
+=====================  ================  ==============================================
+``chroma_lane``        38,604            13,597 flops; 6,385 um2 of cells, 7,226 of macros
+``chroma_stage`` own   about 1,270       328 flops (register target, MBIST, resets)
+=====================  ================  ==============================================
+
+The lane is larger than the statement's estimate of 24,000 cells, mainly because of the corner store (about 1,800
+flops), the three dsY column slots (1,920), the ring's rows (2,560) and the CCLM side pipeline. ``DS_WIDTH`` is 8. It is
+the setting nearest 24,000 cells (4 saves only about 170 cells), and it is the only one that meets the ingest rate:
+with 4 a CTU's luma takes 1,023 cycles against the limit of 599.
+
+The outline follows from 54% starting utilization with flops counted at scan size: 27,379 um2, a core of
+235.0 x 116.6 um and a die of 237.2 x 118.8 um. The outline is fixed at RTL freeze.
 
 Inside a partition the macros stand in one band along the north edge, with their pin edges (M4, at the macro's left
 edge, or right edge when mirrored) facing each other in pairs across narrow channels. The two dsY banks and the mode
@@ -226,9 +238,8 @@ south                          ``link_out``, ``mbist_out``, ``scan_out``
 
 The top stacks the six partition slots in one column with 8 um channels (at most 12), a north strip of about 20 um for
 the register target, MBIST controller and reset synchronizers, and strips of about 6 um on the west and east edges for
-port buffers. The die is about ``236 + 12 = 248`` um wide and ``6 x 102 + 5 x 8 + 20 + 12 = 684`` um tall, close to
-3:1. Luma ports are on the west edge, write-back and fetch on the east, and the register port, scan and MBIST status on
-the north.
+port buffers. With the lane's outline the die is 249.3 x 779.8 um, 3.13:1. Luma ports are on the west edge, write-back
+and fetch on the east, and the register port, scan and MBIST status on the north.
 
 Layers: partitions route M1-M6 with supply pins on M6. The top routes signals up to M7 (vertical, over the partitions)
 and supplies on M8 and M9, joined to the partitions' M6 straps.

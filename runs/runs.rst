@@ -1,0 +1,18 @@
+Runs
+====
+
+Each row is one run that decided something. Slack is at SS with 5% derates and 25 ps of setup uncertainty, in ps.
+Placement slack is estimated from the placed wires, before the clock tree, so hold is not yet meaningful there. Area is
+the standard-cell area plus the macros.
+
+==========================  =========  ===================  ========  =========  ===========  ==============  =====  ====================
+run                         commit     stage reached        WNS       TNS        hold         overflow        DRC    area (um2)
+==========================  =========  ===================  ========  =========  ===========  ==============  =====  ====================
+lane-synth-1                d4970ac    synthesis            -38       -167       n/a          n/a             n/a    9,403 (15,466 cells)
+lane-place-1                124b61c    global placement,    -2.1      -14.7      +11.5 (est)  38 edges, none  n/a    13,794 core use,
+                                       detailed placement   (scan)                            above 102%             44,170 cells
+stage-place-1               124b61c    detailed placement   -205.7    -2,595     +16.9 (est)  none            n/a    18,308 top cells
+==========================  =========  ===================  ========  =========  ===========  ==============  =====  ====================
+
+Records: lane placement (Lane placement at the real clock), top placement (Top placement), testbench and mutants
+(Testbench and mutant runs).
