@@ -88,4 +88,7 @@ budget_inputs $core [get_ports rst_core_n] [expr {0.40 * $core_period}]
 # Budget the scan chains
 set scan_budget [expr {0.40 * $core_period}]
 budget_inputs $core [get_ports scan_in*] $scan_budget
-budget_outputs $core [get_ports scan_out*] $scan_budget
+
+# Give the scan outputs 25%: each chain ends on a lockup latch that launches at the falling edge, so the hop starts
+# half a cycle late, and in the functional modes these ports carry no data.
+budget_outputs $core [get_ports scan_out*] [expr {0.25 * $core_period}]

@@ -71,7 +71,10 @@ budget_outputs $core [get_ports {mbist_done mbist_fail}] [expr {0.40 * $core_per
 # Budget the scan chains
 set scan_budget [expr {0.40 * $core_period}]
 budget_inputs $core [get_ports scan_in*] $scan_budget
-budget_outputs $core [get_ports scan_out*] $scan_budget
+
+# Give the scan outputs 25%: each chain ends on a lockup latch that launches at the falling edge, so the hop starts
+# half a cycle late, and in the functional modes these ports carry no data.
+budget_outputs $core [get_ports scan_out*] [expr {0.25 * $core_period}]
 
 # Bound each asynchronous reset port to one period of the clock that samples it, and drop its hold check. With test
 # mode off, each port reaches only the first stage of its synchronizer.

@@ -38,6 +38,15 @@ modes = ["func", "mbist"]
 input_ns = [0, 0.5721]
 output_ns = [0, 0.5721]
 
+# Scan outputs in the functional modes, where a chain's last lockup latch launches at the falling edge
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "mbist"]
+input_pct = [0, 25]
+output_pct = [0, 25]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
 # Ring hops, reset, scan, and every port in shift
 [[timing.port]]
 name = "*"

@@ -19,6 +19,15 @@ sdc = ["constraints/chroma_stage_mbist.sdc"]
 name = "shift"
 sdc = ["constraints/chroma_stage_shift.sdc"]
 
+# Scan outputs in the functional modes, where a chain's last lockup latch launches at the falling edge
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "mbist"]
+input_pct = [0, 25]
+output_pct = [0, 25]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
 # MBIST status, scan, and every port in shift
 [[timing.port]]
 name = "*"
