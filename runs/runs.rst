@@ -11,6 +11,8 @@ run                         commit     stage reached        WNS       TNS       
 lane-synth-1                d4970ac    synthesis            -38       -167       n/a          n/a             n/a    9,403 (15,466 cells)
 lane-place-1                124b61c    global placement,    -2.1      -14.7      +11.5 (est)  38 edges, none  n/a    13,794 core use,
                                        detailed placement   (scan)                            above 102%             44,170 cells
+lane-place-2                0eb3ffd    global placement,    +5.7      0.0        +12.0 (est)  38 edges, none  n/a    44,213 cells
+                                       detailed placement                                     above 100%
 stage-place-1               124b61c    detailed placement   -205.7    -2,595     +16.9 (est)  none            n/a    18,308 top cells
 ==========================  =========  ===================  ========  =========  ===========  ==============  =====  ====================
 
