@@ -39,6 +39,7 @@ package chroma_stage_stim_pkg;
   localparam int KNOB_PARAMS_MISSING  = 32;
   localparam int KNOB_EXTRA_OPS       = 64;
   localparam int KNOB_EARLY_BEAT      = 128;
+  localparam int KNOB_HALF_BOTTOM     = 256;
 
   // xorshift generator, the same stream in every simulator
   class prng;
@@ -136,10 +137,14 @@ package chroma_stage_stim_pkg;
     bit short_row;
     int luma_gate_lane;
     int luma_gate_count;
+    int luma_hold_lane;
+    int luma_hold_chroma_count;
+    int luma_hold_delay;
     int chroma_gate_lane;
     int chroma_gate_count;
     int hold_lane;
     int hold_luma_count;
+    int hold_chroma_count;
     int hold_delay;
     int luma_style;
     int chroma_style;
@@ -148,10 +153,14 @@ package chroma_stage_stim_pkg;
     function new();
       luma_gate_lane = -1;
       luma_gate_count = 0;
+      luma_hold_lane = -1;
+      luma_hold_chroma_count = 0;
+      luma_hold_delay = 0;
       chroma_gate_lane = -1;
       chroma_gate_count = 0;
       hold_lane = -1;
       hold_luma_count = 0;
+      hold_chroma_count = 0;
       hold_delay = 0;
       luma_style = LUMA_ZORDER;
       chroma_style = CHROMA_MIXED;
@@ -1260,12 +1269,25 @@ package chroma_stage_stim_pkg;
     function void bottom_beats(int job_index, chroma_block block, int comp, int fetch_dep, bit skip_cb_bottom,
                                bit skip_first_bottom);
       int values [4];
+      bit halves;
+      // the CTU's bottom row in two half groups, the other half holding noise
+      halves = (jobs[job_index].knobs & KNOB_HALF_BOTTOM) != 0 && block.y + block.h == 64;
       for (int g = 0; g < block.w / 4; g++) begin
         if (comp == 0 && (skip_cb_bottom || (skip_first_bottom && g == 0))) begin
           continue;
         end
         beat_values(block, comp, 0, 4 * g, values);
-        void'(new_beat(job_index, comp, 0, block.x / 4 + g, 0, 0, block.y + block.h - 1, values, fetch_dep));
+        if (halves) begin
+          for (int half = 0; half < 2; half++) begin
+            int noisy [4];
+            for (int i = 0; i < 4; i++) begin
+              noisy[i] = (i / 2 == half) ? values[i] : rng.range(0, 1023);
+            end
+            void'(new_beat(job_index, comp, 0, block.x / 4 + g, 1, half, block.y + block.h - 1, noisy, fetch_dep));
+          end
+        end else begin
+          void'(new_beat(job_index, comp, 0, block.x / 4 + g, 0, 0, block.y + block.h - 1, values, fetch_dep));
+        end
       end
     endfunction
 
@@ -1324,7 +1346,8 @@ package chroma_stage_stim_pkg;
           end
         end
         if (job.hold_lane >= 0) begin
-          if (peers[job.hold_lane].luma_done < job.hold_luma_count) begin
+          if (peers[job.hold_lane].luma_done < job.hold_luma_count ||
+              peers[job.hold_lane].chroma_ended < job.hold_chroma_count) begin
             return 0;
           end
           if (hold_since < 0) begin
@@ -1350,12 +1373,20 @@ package chroma_stage_stim_pkg;
       return 1;
     endfunction
 
-    function bit luma_allowed(luma_item item);
+    function bit luma_allowed(luma_item item, int next_edge);
       ctu_job job;
       if (!item.first_of_ctu) begin
         return 1;
       end
       job = jobs[item.job];
+      if (job.luma_hold_lane >= 0) begin
+        lane_engine peer;
+        peer = peers[job.luma_hold_lane];
+        if (peer.chroma_ended < job.luma_hold_chroma_count ||
+            next_edge < peer.chroma_end_edge[(job.luma_hold_chroma_count - 1) % 64] + job.luma_hold_delay) begin
+          return 0;
+        end
+      end
       if (job.luma_gate_lane < 0) begin
         return 1;
       end
@@ -1452,7 +1483,7 @@ package chroma_stage_stim_pkg;
       end
 
       if (luma_offer == null && luma_queue.size() > 0) begin
-        if (luma_allowed(luma_queue[0]) && !skip_luma) begin
+        if (luma_allowed(luma_queue[0], next_edge) && !skip_luma) begin
           luma_offer = luma_queue.pop_front();
         end
       end
@@ -1599,18 +1630,20 @@ package chroma_stage_stim_pkg;
       return 1;
     endfunction
 
-    // Rows of a picture on the wavefront, lane = row % 6
+    // Rows of a picture on the wavefront, lane = (first_lane + row) % 6
     int picture_width;
     int picture_rows;
     bit picture_short;
+    int picture_first_lane;
     int row_first_job [int];
     int row_columns [int];
 
-    function void begin_picture(int width, int total_rows, bit short_last);
+    function void begin_picture(int width, int total_rows, bit short_last, int first_lane = 0);
       pictures++;
       picture_width = width;
       picture_rows = total_rows;
       picture_short = short_last;
+      picture_first_lane = first_lane;
       row_first_job.delete();
       row_columns.delete();
     endfunction
@@ -1623,7 +1656,7 @@ package chroma_stage_stim_pkg;
       for (int row = first_row; row <= last_row; row++) begin
         int lane;
         int columns;
-        lane = row % LANES;
+        lane = (picture_first_lane + row) % LANES;
         columns = picture_width;
         if (ctus > 0 && ctus + last_row - row < picture_width) begin
           columns = ctus + last_row - row;
@@ -1645,7 +1678,7 @@ package chroma_stage_stim_pkg;
           if (row > 0 && row_first_job.exists(row - 1)) begin
             int above_lane;
             int dep;
-            above_lane = (row - 1) % LANES;
+            above_lane = (picture_first_lane + row - 1) % LANES;
             dep = (c + 1 < picture_width) ? c + 1 : picture_width - 1;
             job.luma_gate_lane = above_lane;
             job.luma_gate_count = row_first_job[row - 1] + dep + 1;

@@ -955,8 +955,8 @@ module chroma_stage_tb;
   endtask
 
   task automatic new_picture(int width, int rows, bit short_last, int first_row, int last_row, int luma_style,
-                             int chroma_style, int knobs, int ctus = 0);
-    engines.begin_picture(width, rows, short_last);
+                             int chroma_style, int knobs, int ctus = 0, int first_lane = 0);
+    engines.begin_picture(width, rows, short_last, first_lane);
     engines.add_rows(first_row, last_row, luma_style, chroma_style, knobs, ctus);
   endtask
 
@@ -1319,6 +1319,47 @@ module chroma_stage_tb;
     both_resets(32, 4);
     restart_after_reset();
     wait_chroma(0, 1, 20000);
+
+    // A reset copy of the column buffer points at corner group 0, whatever column it held before
+    $display("[%0d] %s: core reset after lane 1 writes Cr row 31 at column 15", edge_count, test_name);
+    core_reset(32);
+    wait_out_of_reset();
+    new_picture(30, 17, 1, 0, 1, LUMA_ZORDER, CHROMA_LARGE, 0, 1);
+    engines.set_styles(1, engines.pictures, 1, 0, LUMA_ZORDER, CHROMA_DM_8X2, 0);
+    start_traffic();
+    wait_column_write(1, 1, 15, 31, 20000);
+    core_reset(32);
+    wait_out_of_reset();
+    $display("[%0d] %s: corners of lane 1 after the reset", edge_count, test_name);
+    new_picture(30, 17, 1, 0, 1, LUMA_ZORDER, CHROMA_LARGE, 0, 1);
+    engines.set_styles(1, engines.pictures, 1, 0, LUMA_ZORDER, CHROMA_DM_8X2, 0);
+    start_traffic();
+    wait_chroma(1, 1, 20000);
+  endtask
+
+  // Wait until a lane takes a right-column beat of one component that writes a given row at a given column
+  task automatic wait_column_write(input int lane, input int comp, input int column, input int row,
+                                   input int limit);
+    int start;
+    lane_engine engine;
+    logic [14:0] header;
+    engine = engines.lanes[lane];
+    start = edge_count;
+    forever begin
+      @(negedge clk_core);
+      if (engine.wb_taken && engine.wb_offer != null) begin
+        header = engine.wb_offer.header;
+        if (header[0] == comp[0] && header[1] && header[13:8] == 6'(column) && header[5:2] == 4'(row / 4) &&
+            (!header[6] || header[7] == 1'((row % 4) / 2))) begin
+          return;
+        end
+      end
+      if (edge_count - start > limit) begin
+        fail_always($sformatf("lane %0d wrote no row %0d at column %0d within %0d cycles", lane, row, column,
+                              limit));
+        return;
+      end
+    end
   endtask
 
   // Restart the encoder in the first cycle after a core reset, and access the registers
@@ -1421,13 +1462,50 @@ module chroma_stage_tb;
     check_registers();
   endtask
 
-  // A 4096-wide picture ending in a 112-line row, then the next picture, 3840 wide
+  // A 4096-wide picture ending in a 112-line row, then the next picture, 3840 wide, from lane 3 on. Lane 2
+  // reads the above row at CTU columns 16 to 31, and lane 3 codes a first row at the left picture edge.
   task automatic test_pictures();
     wait_out_of_reset();
     settle_register_side();
-    $display("[%0d] %s: 4096x240 picture, then the first rows of a 3840x2160 picture", edge_count, test_name);
-    new_picture(32, 2, 1, 0, 1, LUMA_MIXED, CHROMA_LARGE, 0);
-    new_picture(30, 17, 1, 0, 2, LUMA_MIXED, CHROMA_LARGE, 0, 3);
+    $display("[%0d] %s: 4096x368 picture on lanes 0 to 2, then the first rows of a 3840x2160 picture on lanes 3 to 5",
+             edge_count, test_name);
+    new_picture(32, 3, 1, 0, 2, LUMA_MIXED, CHROMA_LARGE, 0);
+    new_picture(30, 17, 1, 0, 2, LUMA_MIXED, CHROMA_LARGE, 0, 3, 3);
+
+    // Two pictures three CTUs wide. Lane 2 starts the last CTU of its row once lane 1 has ended CTU 1 of the
+    // next picture's row, so it takes CTU 0's ring words and leaves CTU 1's waiting. The next row's first fetch
+    // then waits for CTU 1's words after the row end, which the lane itself held back.
+    new_picture(3, 3, 1, 0, 2, LUMA_ZORDER, CHROMA_MIXED, 0);
+    new_picture(3, 3, 1, 0, 2, LUMA_ZORDER, CHROMA_MIXED, 0);
+    begin
+      int     picture;
+      ctu_job held;
+      picture = engines.pictures;
+      held = engines.lanes[2].jobs[engines.job_index(2, picture - 1, 2, 2)];
+      held.hold_lane = 1;
+      held.hold_chroma_count = engines.job_index(1, picture, 1, 1) + 1;
+      held = engines.lanes[2].jobs[engines.job_index(2, picture, 2, 0)];
+      held.hold_lane = 1;
+    end
+    $display("[%0d] %s: then two pictures three CTUs wide, lane 2 ending its row behind the ring", edge_count,
+             test_name);
+
+    // Three pictures four CTUs wide. Lane 3 gets the luma of its next row only after lane 2 has ended the first
+    // CTU of the row after and its words have reached lane 3; they must wait until lane 3 reaches CTU 2.
+    for (int n = 0; n < 3; n++) begin
+      new_picture(4, 4, 1, 0, 3, LUMA_ZORDER, CHROMA_LARGE, 0);
+    end
+    begin
+      int     picture;
+      ctu_job held;
+      picture = engines.pictures;
+      held = engines.lanes[3].jobs[engines.job_index(3, picture - 1, 3, 0)];
+      held.luma_hold_lane = 2;
+      held.luma_hold_chroma_count = engines.job_index(2, picture, 2, 0) + 1;
+      held.luma_hold_delay = 60;
+    end
+    $display("[%0d] %s: then three pictures four CTUs wide, lane 3 starting a row with the row after waiting",
+             edge_count, test_name);
     start_traffic();
     wait_idle(60000);
   endtask
@@ -1469,10 +1547,10 @@ module chroma_stage_tb;
   task automatic test_blocks();
     wait_out_of_reset();
     settle_register_side();
-    $display("[%0d] %s: ternary and height-2 blocks, luma splits, write-back against fetch", edge_count,
-             test_name);
+    $display("[%0d] %s: ternary and height-2 blocks, luma splits, write-back against fetch, half-group bottom rows",
+             edge_count, test_name);
     new_picture(30, 17, 1, 0, 3, -1, CHROMA_DIRECTED,
-                KNOB_INTERLEAVE_LEFT | KNOB_SAME_EDGE | KNOB_NEXT_CYCLE | KNOB_EXTRA_OPS, 2);
+                KNOB_INTERLEAVE_LEFT | KNOB_SAME_EDGE | KNOB_NEXT_CYCLE | KNOB_EXTRA_OPS | KNOB_HALF_BOTTOM, 2);
     start_traffic();
     wait_idle(60000);
     require_hits("write-back and fetch of the same samples at one edge", marks("same_edge"));
@@ -1540,7 +1618,7 @@ module chroma_stage_tb;
       "workload": return 30000;
       "mbist": return 30000;
       "mbist_traffic": return 50000;
-      "resets": return 15000;
+      "resets": return 40000;
       "reg_resets": return 60000;
       "pictures": return 45000;
       "backpressure": return 55000;
