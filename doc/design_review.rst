@@ -138,3 +138,11 @@ Findings of the specification work
      - medium
      - the readies fall a cycle ahead, from the first stage of the lane's reset pipeline
      - ``test=resets``: accesses offered across each reset
+   * - P4
+     - With luma in a mixed order over pictures three CTUs wide, ``luma_ready`` fell for one cycle at block (14, 2) of a
+       CTU with seven open half words, while entries of the previous CTU still waited for their flush. The bench counted
+       only the CTU's own open halves.
+     - low
+     - the specification now counts the previous CTU's entries until their flush; the bench's count of open halves still
+       follows the old wording, so the mixed-order case is not in any run yet
+     - open: a run with mixed luma order over short pictures, once the bench counts the leftover entries

@@ -166,11 +166,13 @@ the luma side's CTU ends with its ``clast`` beat 1, and the chroma side's CTU en
 ``last`` set. The lane takes the first beat of luma CTU ``k`` only after the chroma side has ended CTU ``k-2``, so luma
 runs at most two CTUs ahead. Within a CTU, ``luma_ready`` is high in every cycle but in these cases:
 
-* the mode merge buffer is full and a half word waits for its read-modify-write (more than eight open half words);
+* the mode merge buffer is full and a half word waits for its read-modify-write: a half that finds neither its partner
+  nor a free entry among the eight, where entries of the previous CTU still wait for their flush at the start of a CTU
+  (about 50 cycles for eight entries);
 * beat 1 of a block in block row 15 arrives while the ring has not yet sent the luma part of the CTU two earlier;
 * reset, and MBIST from the request on (see MBIST).
 
-A CTU with no such stall takes 512 cycles from its first to its last beat.
+A CTU with no such stall takes 512 cycles from its first to its last beat. With ``DS_WIDTH`` 4 it takes 1,023.
 
 Chroma write-back
 -----------------
@@ -367,7 +369,8 @@ Then with ``diff = maxY - minY``: if ``diff`` is 0, ``a = 0``, ``k = 0``, ``b = 
 ``PARAMS`` returns the sets of the block that its last ``TOP`` index 0 started, with bit 159 set, if every ``TOP`` and
 ``LEFT`` segment of that block was accepted after that request in the order above and the last ``LEFT`` at least 8 cycles
 before ``PARAMS``. Otherwise bits 157:8 and 159 are 0. The DM mode is valid in either case once a ``TOP`` index 0 of the
-block has been accepted.
+block has been accepted. Before the first ``TOP`` index 0 after a reset the DM mode is undefined. A
+``CORNER`` or ``LUMA`` between the segments does not break the order, and repeated ``PARAMS`` stay valid.
 
 Lane ring
 ---------
