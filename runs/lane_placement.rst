@@ -1,7 +1,7 @@
 Lane placement at the real clock
 ================================
 
-Run lane-place-1, commit 124b61c, ``make lane-place``, six threads. The lane was synthesized at SS with LVT and SLVT
+Run lane-place-1, RTL and scripts of commit 0011e69, ``make lane-place``, six threads. The lane was synthesized at SS with LVT and SLVT
 cells, its flops swapped for scan flops after the floorplan and stitched into eight chains after the first global
 placement, and placed with the func constraints.
 
@@ -43,7 +43,8 @@ Unchecked
 
 The estimated static IR drop before the clock tree is 1.46% at its worst, against the partition's 1.0%. Only seven of
 44,412 supply pins exceed 1%, all at clock gates that drive unbuffered gated nets before the tree exists. The estimate
-uses SS libraries and a flat activity of 0.2, not the workload. It must be read again after the clock tree.
+uses SS libraries and a flat activity of 0.2, not the workload. On lane-place-2 the same estimate (``make lane-ir``) reads 1.52%, and its worst pins were not read. It must be
+read again after the clock tree.
 
 Equivalence of the placed netlist (scan held off, scan outputs and lockup latches taken out) with the RTL passed in
 16 s.
