@@ -43,3 +43,16 @@ comma := ,
 space := $(subst ,, )
 EQUIV_WALL ?= 3600
 OPENROAD_EXE := $(PNR_EXE)
+
+# Simulation
+SIM_EXE        := poppy
+SIM_THREADS    ?= 4
+SIM_FLAGS       = sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps
+SIM_GATE_FLAGS := -nospecify
+
+# Four states from X, with no two-state start.  Netlists run with the kit's
+# cell models less their specify blocks.  The scan and four-state scripts put
+# their file list in place of {files}.
+# $(1) testbench top
+simulate       = $(SIM_EXE) $(SIM_FLAGS) --top $(1) -f {files}
+simulate_gates = $(call simulate,$(1)) $(SIM_GATE_FLAGS)
