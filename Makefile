@@ -114,6 +114,45 @@ $(LANE)/placed.def: $(LANE_RESULTS)/3_place.odb
 	cp $@ $(LANE_RESULTS)/3_place.def
 	tclsh scripts/check_vt_mix.tcl $(LANE)/placed.v $(SLVT_LIMIT)
 
+# Clock tree, routing and the final layout, each stage from the saved
+# database of the one before
+LANE_CTS_FILES   = flow/chroma_lane/cts.mk flow/common/cts_detach.tcl flow/common/cts_attach.tcl
+LANE_ROUTE_FILES = flow/chroma_lane/route.mk
+
+.PHONY: lane-cts lane-route lane-final
+
+lane-cts: $(LANE_RESULTS)/4_cts.odb
+
+$(LANE)/cts.hash: $(LANE)/place.hash FORCE
+	$(call content_hash,$@,$(LANE)/place.hash $(LANE_CTS_FILES),)
+
+$(LANE_RESULTS)/4_cts.odb: $(LANE)/cts.hash | $(LANE_RESULTS)/3_place.odb
+	@echo "Clock tree of chroma_lane"
+	$(LANE_ORFS) do-cts
+	STAGE_DB=$@ STAGE_DEF=$(LANE_RESULTS)/4_cts.def $(PNR) flow/common/export_stage.tcl > $(LANE_RESULTS)/4_cts.export.log 2>&1
+
+lane-route: $(LANE_RESULTS)/5_route.odb
+
+$(LANE)/route.hash: $(LANE)/cts.hash FORCE
+	$(call content_hash,$@,$(LANE)/cts.hash $(LANE_ROUTE_FILES),)
+
+$(LANE_RESULTS)/5_route.odb: $(LANE)/route.hash | $(LANE_RESULTS)/4_cts.odb
+	@echo "Routing of chroma_lane"
+	$(LANE_ORFS) do-route
+	@for stage in 5_1_grt 5_route; do \
+	  STAGE_DB=$(LANE_RESULTS)/$$stage.odb STAGE_DEF=$(LANE_RESULTS)/$$stage.def \
+	  $(PNR) flow/common/export_stage.tcl > $(LANE_RESULTS)/$$stage.export.log 2>&1 || exit 1; \
+	done
+
+lane-final: $(LANE)/final.gds
+
+$(LANE)/final.gds: $(LANE_RESULTS)/5_route.odb
+	@echo "Final layout of chroma_lane"
+	$(LANE_ORFS) do-finish do-gds
+	cp $(LANE_RESULTS)/6_final.def $(LANE)/final.def
+	cp $(LANE_RESULTS)/6_final.v $(LANE)/final.v
+	cp $(LANE_RESULTS)/6_final.gds $@
+
 # Prove the placed netlist equal to the RTL, scan held off and the stitched
 # scan outputs taken off both sides.
 lane-equivalence: $(LANE)/equivalence/passed
@@ -140,6 +179,7 @@ VIEW_CORNERS  := SS TT FF
 LANE_VIEW_LEF := $(LANE)/chroma_lane.lef
 LANE_VIEW_SDC := $(LANE)/views.sdc
 LANE_VIEW_LIB  := $(LANE)/chroma_lane_SS.lib
+LANE_VIEW_FAST_LIB := $(LANE)/chroma_lane_FF.lib
 LANE_VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(LANE)/chroma_lane_$(corner).lib)
 
 .PHONY: lane-views
@@ -149,11 +189,11 @@ $(LANE_VIEW_SDC): $(LANE_SDC)
 	@mkdir -p $(dir $@)
 	sed '/^set_driving_cell/d' $< > $@
 
-$(LANE_VIEW_LEF) $(LANE_VIEW_LIBS) &: $(LANE)/placed.def $(LANE_VIEW_SDC)
+$(LANE_VIEW_LEF) $(LANE_VIEW_LIBS) &: $(LANE)/final.gds $(LANE_VIEW_SDC)
 	@echo "Views of chroma_lane"
 	@for corner in $(VIEW_CORNERS); do \
 	  case $$corner in SS) libs="$(call corner_libs,SS)";; TT) libs="$(call corner_libs,TT)";; FF) libs="$(call corner_libs,FF)";; esac; \
-	  VIEW_LIBS="$$libs $(MACRO_LIBS)" VIEW_DB=$(LANE_RESULTS)/3_place.odb VIEW_SDC=$(LANE_VIEW_SDC) \
+	  VIEW_LIBS="$$libs $(MACRO_LIBS)" VIEW_DB=$(LANE_RESULTS)/6_final.odb VIEW_SDC=$(LANE_VIEW_SDC) \
 	  VIEW_LIBRARY=chroma_lane_$$corner VIEW_LIB=$(LANE)/chroma_lane_$$corner.lib VIEW_LEF=$(LANE_VIEW_LEF) \
 	    $(PNR) flow/common/write_views.tcl > $(LANE)/views_$$corner.log 2>&1 || { tail -20 $(LANE)/views_$$corner.log; exit 1; }; \
 	done
@@ -180,7 +220,9 @@ STAGE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DONT_USE_CELLS="$(KIT_DONT_USE) DFFHQx4_ASAP7_75t_*" \
                STAGE_SDC=$(PROJECT_ROOT)/$(STAGE_SDC) \
                LANE_VIEW_LEF=$(PROJECT_ROOT)/$(LANE_VIEW_LEF) \
-               LANE_VIEW_LIB=$(PROJECT_ROOT)/$(LANE_VIEW_LIB)
+               LANE_VIEW_LIB=$(PROJECT_ROOT)/$(LANE_VIEW_LIB) \
+               LANE_VIEW_FAST_LIB=$(PROJECT_ROOT)/$(LANE_VIEW_FAST_LIB) \
+               LANE_GDS=$(PROJECT_ROOT)/$(LANE)/final.gds
 
 .PHONY: stage-synth stage-floorplan stage-place
 
@@ -204,7 +246,7 @@ $(STAGE)/synth.v: $(STAGE)/synth.hash
 stage-floorplan: $(STAGE_RESULTS)/2_floorplan.odb
 
 $(STAGE)/floorplan.hash: $(STAGE)/synth.v $(LANE_VIEW_LEF) FORCE
-	$(call content_hash,$@,$(STAGE)/synth.v $(STAGE_SDC) $(LANE_VIEW_LEF) $(LANE_VIEW_LIB) $(STAGE_FLOORPLAN_FILES),$(PNR_EXE) $(KIT_DONT_USE))
+	$(call content_hash,$@,$(STAGE)/synth.v $(STAGE_SDC) $(LANE_VIEW_LEF) $(LANE_VIEW_LIBS) $(STAGE_FLOORPLAN_FILES),$(PNR_EXE) $(KIT_DONT_USE))
 
 $(STAGE_RESULTS)/2_floorplan.odb: $(STAGE)/floorplan.hash | $(STAGE)/synth.v
 	@echo "Floorplan of chroma_stage"
@@ -235,6 +277,43 @@ $(STAGE)/placed.def: $(STAGE_RESULTS)/3_place.odb
 	  $(PNR) flow/common/export_stage.tcl > $(STAGE)/placed.export.log 2>&1
 	cp $@ $(STAGE_RESULTS)/3_place.def
 	tclsh scripts/check_vt_mix.tcl $(STAGE)/placed.v $(SLVT_LIMIT)
+
+STAGE_CTS_FILES   = flow/chroma_stage/cts.mk flow/common/cts_detach.tcl flow/common/cts_attach.tcl
+STAGE_ROUTE_FILES = flow/chroma_stage/route.mk flow/common/upper_layer_rc.tcl
+
+.PHONY: stage-cts stage-route stage-final
+
+stage-cts: $(STAGE_RESULTS)/4_cts.odb
+
+$(STAGE)/cts.hash: $(STAGE)/place.hash FORCE
+	$(call content_hash,$@,$(STAGE)/place.hash $(STAGE_CTS_FILES),)
+
+$(STAGE_RESULTS)/4_cts.odb: $(STAGE)/cts.hash | $(STAGE_RESULTS)/3_place.odb
+	@echo "Clock tree of chroma_stage"
+	$(STAGE_ORFS) do-cts
+	STAGE_DB=$@ STAGE_DEF=$(STAGE_RESULTS)/4_cts.def $(PNR) flow/common/export_stage.tcl > $(STAGE_RESULTS)/4_cts.export.log 2>&1
+
+stage-route: $(STAGE_RESULTS)/5_route.odb
+
+$(STAGE)/route.hash: $(STAGE)/cts.hash FORCE
+	$(call content_hash,$@,$(STAGE)/cts.hash $(STAGE_ROUTE_FILES),)
+
+$(STAGE_RESULTS)/5_route.odb: $(STAGE)/route.hash | $(STAGE_RESULTS)/4_cts.odb
+	@echo "Routing of chroma_stage"
+	$(STAGE_ORFS) do-route
+	@for stage in 5_1_grt 5_route; do \
+	  STAGE_DB=$(STAGE_RESULTS)/$$stage.odb STAGE_DEF=$(STAGE_RESULTS)/$$stage.def \
+	  $(PNR) flow/common/export_stage.tcl > $(STAGE_RESULTS)/$$stage.export.log 2>&1 || exit 1; \
+	done
+
+stage-final: $(STAGE)/final.gds
+
+$(STAGE)/final.gds: $(STAGE_RESULTS)/5_route.odb $(LANE)/final.gds
+	@echo "Final layout of chroma_stage"
+	$(STAGE_ORFS) do-finish do-gds
+	cp $(STAGE_RESULTS)/6_final.def $(STAGE)/final.def
+	cp $(STAGE_RESULTS)/6_final.v $(STAGE)/final.v
+	cp $(STAGE_RESULTS)/6_final.gds $@
 
 # ---------------------------------------------------------------------------
 # Placement review: worst paths at the slow corner, congestion from a global
@@ -308,6 +387,328 @@ signoff-early-lane: $(LANE)/placed.def
 
 signoff-early-stage: $(STAGE)/synth.v
 	signoff run signoff/chroma_stage.toml --early $< --out $(STAGE)/signoff_early -j $(THREADS)
+
+# ---------------------------------------------------------------------------
+# Targets of the final layouts that sign-off does not judge
+
+CHECKS      := $(BUILD)/checks
+LANE_FINAL  ?= $(LANE)/final.def
+STAGE_FINAL ?= $(STAGE)/final.def
+
+# Planted faults as kind:group, the group that must fail on each
+LANE_LAYOUT_FAULTS  = pin:pins outline:outline utilization:utilization
+STAGE_LAYOUT_FAULTS = channel:channel column:column count:partitions master:partitions pin:pins \
+                      outline:outline utilization:utilization
+
+.PHONY: check-layout-lane check-layout-stage check-layout-lane-fault check-layout-stage-fault
+.PHONY: check-vt-final check-vt-final-fault check-ir-sum check-ir-sum-fault stage-ir
+
+# $(1) level, $(2) DEF, $(3) LEFs
+define layout_check
+	@mkdir -p $(CHECKS)
+	CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_LEFS="$(3)" \
+	  $(PNR) scripts/check_layout.tcl 2>&1 | tee $(CHECKS)/layout_$(1).log | grep -v "^read\|^\[INFO"; \
+	  exit $${PIPESTATUS[0]}
+endef
+
+# $(1) level, $(2) DEF, $(3) LEFs, $(4) faults
+define layout_faults
+	@rm -rf $(CHECKS)/faults/$(1) && mkdir -p $(CHECKS)/faults/$(1)
+	@for fault in $(4); do \
+	  kind=$${fault%%:*}; group=$${fault#*:}; out=$(CHECKS)/faults/$(1)/$$kind; \
+	  FAULT_KIND=$$kind FAULT_DEF=$(2) FAULT_LEFS="$(3)" FAULT_MASTER_LEF=$(LANE_VIEW_LEF) FAULT_OUT=$$out.def \
+	    $(PNR) scripts/plant_layout_faults.tcl > $$out.plant.log 2>&1 || { tail -5 $$out.plant.log; exit 1; }; \
+	  grep "^Planted" $$out.plant.log; \
+	  lefs="$(3)"; if [ -f $$out.lef ]; then lefs="$$lefs $$out.lef"; fi; \
+	  if CHECK_LEVEL=$(1) CHECK_DEF=$$out.def CHECK_LEFS="$$lefs" $(PNR) scripts/check_layout.tcl > $$out.check.log 2>&1; then \
+	    echo "check-layout-$(1) passed the $$kind fault"; exit 1; fi; \
+	  grep "^FAIL: $$group" $$out.check.log || { echo "check-layout-$(1) missed the $$kind fault"; exit 1; }; \
+	done
+	@echo "check-layout-$(1) failed on every planted fault, as it must"
+endef
+
+check-layout-lane: $(LANE_FINAL)
+	$(call layout_check,lane,$<,$(LANE_LEFS))
+
+check-layout-stage: $(STAGE_FINAL)
+	$(call layout_check,stage,$<,$(STAGE_LEFS))
+
+check-layout-lane-fault: $(LANE_FINAL)
+	$(call layout_faults,lane,$<,$(LANE_LEFS),$(LANE_LAYOUT_FAULTS))
+
+check-layout-stage-fault: $(STAGE_FINAL)
+	$(call layout_faults,stage,$<,$(STAGE_LEFS),$(STAGE_LAYOUT_FAULTS))
+
+# Threshold mix of the final netlists, the top with its six lanes
+LANE_FINAL_NETLIST  ?= $(LANE)/final.v
+STAGE_FINAL_NETLIST ?= $(STAGE)/final.v
+LANE_SLVT_FAULT      = $(CHECKS)/faults/lane_slvt$(suffix $(LANE_FINAL_NETLIST))
+
+check-vt-final: $(LANE_FINAL_NETLIST) $(STAGE_FINAL_NETLIST)
+	tclsh scripts/check_vt_mix.tcl $(LANE_FINAL_NETLIST) $(SLVT_LIMIT)
+	tclsh scripts/check_vt_mix.tcl $(STAGE_FINAL_NETLIST) $(SLVT_LIMIT) chroma_lane=$(LANE_FINAL_NETLIST)
+
+# Turn half the lane's LVT cells to SLVT, and require both levels to fail
+check-vt-final-fault: $(LANE_FINAL_NETLIST) $(STAGE_FINAL_NETLIST)
+	@mkdir -p $(CHECKS)/faults
+	FAULT_KIND=slvt FAULT_NETLIST=$(LANE_FINAL_NETLIST) FAULT_OUT=$(LANE_SLVT_FAULT) tclsh scripts/plant_layout_faults.tcl
+	@if tclsh scripts/check_vt_mix.tcl $(LANE_SLVT_FAULT) $(SLVT_LIMIT) > $(CHECKS)/faults/vt_lane.log; then \
+	  echo "check-vt-final passed a lane with too many SLVT cells"; exit 1; fi
+	@if tclsh scripts/check_vt_mix.tcl $(STAGE_FINAL_NETLIST) $(SLVT_LIMIT) chroma_lane=$(LANE_SLVT_FAULT) \
+	  > $(CHECKS)/faults/vt_stage.log; then echo "check-vt-final passed a top with too many SLVT cells"; exit 1; fi
+	@grep -h "^FAIL" $(CHECKS)/faults/vt_lane.log $(CHECKS)/faults/vt_stage.log
+	@echo "check-vt-final failed at both levels, as it must"
+
+# Static IR drop per rail over both levels, from sign-off's reports where it
+# has run, else from the flow's estimates
+LANE_IR_REPORT  ?=
+STAGE_IR_REPORT ?=
+IR_SUM_ARGS = $(if $(LANE_IR_REPORT),--lane $(LANE_IR_REPORT)) $(if $(STAGE_IR_REPORT),--stage $(STAGE_IR_REPORT)) \
+              --lane-layout $(firstword $(wildcard $(LANE)/final.def) $(LANE)/placed.def) \
+              --stage-layout $(firstword $(wildcard $(STAGE)/final.def) $(STAGE)/placed.def)
+
+check-ir-sum:
+	python3 scripts/check_ir_sum.py $(IR_SUM_ARGS)
+
+check-ir-sum-fault:
+	@rm -rf $(CHECKS)/faults/ir
+	python3 scripts/check_ir_sum.py $(IR_SUM_ARGS) --plant $(CHECKS)/faults/ir
+	@if python3 scripts/check_ir_sum.py --lane $$(ls $(CHECKS)/faults/ir/lane_*) --stage $$(ls $(CHECKS)/faults/ir/stage_*) \
+	  > $(CHECKS)/faults/ir/check.log; then echo "check-ir-sum passed a top over its limit"; exit 1; fi
+	@grep "^FAIL: VDD top" $(CHECKS)/faults/ir/check.log && grep "^FAIL: VDD sum" $(CHECKS)/faults/ir/check.log \
+	  || { cat $(CHECKS)/faults/ir/check.log; echo "check-ir-sum missed the planted VDD drop"; exit 1; }
+	@echo "check-ir-sum failed on the planted report, as it must"
+
+# Static IR drop of the top before the clock tree.  Each partition draws the
+# power of the lane's own estimate.  The kit's RC script gives M8 and M9 no
+# resistance, which the grid solver refuses, so they take the values that the
+# router's upper layer settings give them.
+STAGE_LANE_MW  = $(shell awk '/^Total power/ {print $$4 * 1000; exit}' $(LANE)/report/ir.log 2>/dev/null)
+STAGE_UPPER_RC = $(shell sed -n 's/^set_layer_rc -layer \(M[89]\) -resistance \([0-9.eE+-]*\).*/\1 \2/p' flow/common/upper_layer_rc.tcl)
+
+stage-ir: $(STAGE)/placed.def $(LANE)/report/ir.log
+	@mkdir -p $(STAGE)/report
+	@test -n "$(STAGE_LANE_MW)" || { echo "no lane power in $(LANE)/report/ir.log"; exit 1; }
+	IR_LIBS="$(CELL_LIBS) $(MACRO_LIBS) $(LANE_VIEW_LIB)" IR_DB=$(STAGE_RESULTS)/3_place.odb IR_SDC=$(STAGE_SDC) \
+	IR_LAYER_RESISTANCE="$(STAGE_UPPER_RC)" IR_ACTIVITY=0.2 IR_MACRO_MW="chroma_lane $(STAGE_LANE_MW)" \
+	IR_OUT=$(STAGE)/report \
+	  $(PNR) flow/common/ir_drop.tcl > $(STAGE)/report/ir.log 2>&1 || { tail -20 $(STAGE)/report/ir.log; exit 1; }
+	@grep -E "^== IR|Worstcase IR|Percentage drop" $(STAGE)/report/ir.log
+
+# ---------------------------------------------------------------------------
+# Gate-level simulation: every scan chain shifted, and the control outputs
+# after reset in four states
+
+GATESIM           := $(BUILD)/gatesim
+CELL_MODELS       := $(KIT)/verilog/stdcell
+LANE_SIM_NETLIST  ?= $(LANE)/final.v
+STAGE_SIM_NETLIST ?= $(STAGE)/final.v
+SCAN_SHIFT         = python3 scripts/scan_shift.py --cell-models $(CELL_MODELS) \
+                       --simulate '$(call simulate_gates,scan_shift_tb)'
+FOUR_STATE         = python3 scripts/four_state.py
+
+.PHONY: lane-scan-shift lane-scan-shift-fault stage-scan-shift stage-scan-shift-fault
+.PHONY: four-state four-state-fault stage-four-state
+
+lane-scan-shift: $(LANE_SIM_NETLIST)
+	$(SCAN_SHIFT) lane --netlist $(LANE_SIM_NETLIST) --out $(GATESIM)/lane_scan_shift
+
+# Swap the scan inputs of two flops on chains 1 and 2 in a copy; passes only
+# if the walk and the simulation both catch it
+lane-scan-shift-fault: $(LANE_SIM_NETLIST)
+	$(SCAN_SHIFT) lane --netlist $(LANE_SIM_NETLIST) --out $(GATESIM)/lane_scan_shift_fault --plant swap
+
+stage-scan-shift: $(STAGE_SIM_NETLIST) $(LANE_SIM_NETLIST)
+	$(SCAN_SHIFT) stage --netlist $(STAGE_SIM_NETLIST) --lane-netlist $(LANE_SIM_NETLIST) \
+	  --out $(GATESIM)/stage_scan_shift
+
+# Swap scan_in[1] and scan_in[2] of the third lane in a copy of the top
+stage-scan-shift-fault: $(STAGE_SIM_NETLIST) $(LANE_SIM_NETLIST)
+	$(SCAN_SHIFT) stage --netlist $(STAGE_SIM_NETLIST) --lane-netlist $(LANE_SIM_NETLIST) \
+	  --out $(GATESIM)/stage_scan_shift_fault --plant swap-partition
+
+four-state: $(LANE_SIM_NETLIST)
+	$(FOUR_STATE) chroma_stage --rtl $(STAGE_RTL) --out $(GATESIM)/four_state_stage_rtl \
+	  --simulate '$(call simulate,four_state_tb)'
+	$(FOUR_STATE) chroma_lane --netlist $(LANE_SIM_NETLIST) --cell-models $(CELL_MODELS) \
+	  --out $(GATESIM)/four_state_lane --simulate '$(call simulate_gates,four_state_tb)'
+
+# Feed the flop behind luma_ready from its own output in a copy of the lane,
+# so that no reset reaches it
+four-state-fault: $(LANE_SIM_NETLIST)
+	$(FOUR_STATE) chroma_lane --netlist $(LANE_SIM_NETLIST) --cell-models $(CELL_MODELS) \
+	  --out $(GATESIM)/four_state_lane_fault --simulate '$(call simulate_gates,four_state_tb)' --plant reset
+
+# The top's netlist with its six lanes, scan_out included
+stage-four-state: $(STAGE_SIM_NETLIST) $(LANE_SIM_NETLIST)
+	$(FOUR_STATE) chroma_stage --netlist $(STAGE_SIM_NETLIST) --lane-netlist $(LANE_SIM_NETLIST) \
+	  --cell-models $(CELL_MODELS) --out $(GATESIM)/four_state_stage \
+	  --simulate '$(call simulate_gates,four_state_tb)'
+
+# ---------------------------------------------------------------------------
+# Flat timing: the top and its six partition copies in one session for each
+# mode and corner, from the top's constraints.  Give the routed parasitics
+# of each corner as FLAT_LANE_SPEF_SS, FLAT_LANE_SPEF_FF, FLAT_STAGE_SPEF_SS
+# and FLAT_STAGE_SPEF_FF; the netlists are then the final ones.  Without
+# them the sessions read placement estimates of the placed netlists, which
+# have no clock tree yet, so their clocks stay ideal.
+
+FLAT         := $(BUILD)/flat
+FLAT_LANES   := u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5
+FLAT_MODES   := func mbist shift
+FLAT_CORNERS := SS FF
+FLAT_ROUTED  := $(strip $(foreach corner,$(FLAT_CORNERS),$(FLAT_LANE_SPEF_$(corner))$(FLAT_STAGE_SPEF_$(corner))))
+FLAT_LANE_NETLIST  ?= $(if $(FLAT_ROUTED),$(LANE)/final.v,$(LANE)/placed.v)
+FLAT_STAGE_NETLIST ?= $(if $(FLAT_ROUTED),$(STAGE)/final.v,$(STAGE)/placed.v)
+FLAT_PARASITICS    ?= $(if $(FLAT_ROUTED),extracted,estimated)
+FLAT_CLOCK_TREE    ?= $(if $(FLAT_ROUTED),1,0)
+FLAT_ESTIMATES     := $(if $(FLAT_ROUTED),,$(FLAT)/estimate/chroma_lane.spef $(FLAT)/estimate/chroma_stage.spef)
+
+# Tap cells have no timing model.  Each reset port reaches the first stage
+# of its synchronizer under a bound without a hold check, which check_setup
+# counts as an unconstrained endpoint, so the top has two in func and mbist.
+FLAT_PHYSICAL_CELLS := TAPCELL_*
+FLAT_UNCONSTRAINED  := 2
+
+# $(1) corner
+flat_lane_spef  = $(if $(FLAT_ROUTED),$(FLAT_LANE_SPEF_$(1)),$(FLAT)/estimate/chroma_lane.spef)
+flat_stage_spef = $(if $(FLAT_ROUTED),$(FLAT_STAGE_SPEF_$(1)),$(FLAT)/estimate/chroma_stage.spef)
+
+# $(1) top, $(2) corner, $(3) constraints, $(4) netlists, $(5) SPEF of the top,
+# $(6) SPEF of each partition copy, $(7) unconstrained endpoints allowed, $(8) clock tree
+flat_session = FLAT_TOP=$(1) FLAT_CORNER=$(2) FLAT_SDC="$(3)" FLAT_LIBS="$(call corner_libs,$(2)) $(MACRO_LIBS)" \
+  FLAT_NETLISTS="$(4)" FLAT_SPEF=$(5) FLAT_PARTITION_SPEFS="$(if $(6),$(foreach lane,$(FLAT_LANES),$(lane) $(6)))" \
+  FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_CLOCK_TREE=$(8) FLAT_PHYSICAL_CELLS="$(FLAT_PHYSICAL_CELLS)" \
+  FLAT_UNCONSTRAINED_LIMIT=$(7)
+
+# $(1) mode, $(2) corner, $(3) constraints, $(4) SPEF of each partition copy
+flat_stage_session = $(call flat_session,chroma_stage,$(2),$(3),$(FLAT_LANE_NETLIST) $(FLAT_STAGE_NETLIST),$(call flat_stage_spef,$(2)),$(4),$(FLAT_UNCONSTRAINED),$(FLAT_CLOCK_TREE)) \
+  FLAT_MODE=$(1) FLAT_CHECKS="$(if $(filter SS,$(2)),setup hold,hold)"
+
+# Placement estimates, written without constraints
+$(FLAT)/estimate/chroma_lane.spef: $(LANE)/placed.v
+	@mkdir -p $(dir $@)
+	FLAT_LIBS="$(CELL_LIBS) $(MACRO_LIBS)" FLAT_ESTIMATE_DB=$(LANE_RESULTS)/3_place.odb FLAT_ESTIMATE_SPEF=$@ \
+	  $(PNR) flow/common/flat_timing.tcl > $(FLAT)/estimate/chroma_lane.log 2>&1 || { tail -20 $(FLAT)/estimate/chroma_lane.log; exit 1; }
+
+$(FLAT)/estimate/chroma_stage.spef: $(STAGE)/placed.v
+	@mkdir -p $(dir $@)
+	FLAT_LIBS="$(CELL_LIBS) $(MACRO_LIBS) $(LANE_VIEW_LIB)" FLAT_ESTIMATE_DB=$(STAGE_RESULTS)/3_place.odb FLAT_ESTIMATE_SPEF=$@ \
+	  $(PNR) flow/common/flat_timing.tcl > $(FLAT)/estimate/chroma_stage.log 2>&1 || { tail -20 $(FLAT)/estimate/chroma_stage.log; exit 1; }
+
+.PHONY: flat-timing flat-timing-fault clock-report clock-report-fault
+
+# Setup and hold at SS, hold at FF, for every mode; the table is summary.txt
+flat-timing: $(FLAT_ESTIMATES)
+	@mkdir -p $(FLAT)/timing
+	@rm -f $(FLAT)/timing/summary.txt
+	@status=0; \
+	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),\
+	echo "Flat timing of $(mode) at $(corner)"; \
+	$(call flat_stage_session,$(mode),$(corner),constraints/chroma_stage_$(mode).sdc,$(call flat_lane_spef,$(corner))) \
+	FLAT_OUT=$(FLAT)/timing FLAT_SUMMARY=$(FLAT)/timing/summary.txt \
+	  $(PNR) flow/common/flat_timing.tcl > $(FLAT)/timing/$(mode)_$(corner).log 2>&1 || status=1; \
+	grep -E "^flat: (FAIL|.* (PASS|FAIL) after)" $(FLAT)/timing/$(mode)_$(corner).log; )) \
+	cat $(FLAT)/timing/summary.txt; exit $$status
+
+# Plant one fault for each check on the passing shift run at SS, and require
+# the flat timing to fail on each for its own reason: the constraints at a
+# 1 ns period, a partition SPEF that is not there, the partition netlist left
+# out, a partition SPEF that lacks half its nets, and a constant on clk_reg.
+FLAT_FAULT    := $(FLAT)/fault
+FLAT_FAULTS   := period spef netlist parasitics constraints
+flat_fault_sdc    = constraints/chroma_stage_shift.sdc
+flat_fault_sdc_period      = $(FLAT_FAULT)/shift_1ns.sdc
+flat_fault_sdc_constraints = constraints/chroma_stage_shift.sdc $(FLAT_FAULT)/clock_constant.sdc
+flat_fault_spef   = $(call flat_lane_spef,SS)
+flat_fault_spef_spef       = $(FLAT_FAULT)/absent.spef
+flat_fault_spef_parasitics = $(FLAT_FAULT)/half.spef
+flat_fault_message_period      = FAIL setup slack
+flat_fault_message_spef        = FAIL missing input
+flat_fault_message_netlist     = FAIL partition u_lane0 is missing or not linked
+flat_fault_message_parasitics  = FAIL .* drivers with loads lack parasitics
+flat_fault_message_constraints = FAIL .* unconstrained endpoints
+flat_fault_session = $(call flat_session,chroma_stage,SS,$(or $(flat_fault_sdc_$(1)),$(flat_fault_sdc)),$(if $(filter netlist,$(1)),,$(FLAT_LANE_NETLIST)) $(FLAT_STAGE_NETLIST),$(call flat_stage_spef,SS),$(or $(flat_fault_spef_$(1)),$(flat_fault_spef)),$(FLAT_UNCONSTRAINED),$(FLAT_CLOCK_TREE)) \
+  FLAT_MODE=shift FLAT_CHECKS="setup hold" FLAT_OUT=$(FLAT_FAULT)/$(1)
+
+flat-timing-fault: $(FLAT_ESTIMATES)
+	@mkdir -p $(FLAT_FAULT)
+	sed -e 's/^set core_period .*/set core_period 1000.0/' -e 's/^set reg_period .*/set reg_period 1000.0/' \
+	  constraints/chroma_stage_shift.sdc > $(FLAT_FAULT)/shift_1ns.sdc
+	printf '%s\n' '# Planted fault: a constant on the register clock' 'set_case_analysis 0 [get_ports clk_reg]' \
+	  > $(FLAT_FAULT)/clock_constant.sdc
+	awk '/^\*D_NET/ {count++; drop = count % 2 == 0} !drop {print} /^\*END/ {drop = 0}' $(call flat_lane_spef,SS) \
+	  > $(FLAT_FAULT)/half.spef
+	rm -f $(FLAT_FAULT)/absent.spef
+	@echo "Flat timing of shift at SS, unchanged"
+	@$(call flat_fault_session) FLAT_OUT=$(FLAT_FAULT)/baseline $(PNR) flow/common/flat_timing.tcl > $(FLAT_FAULT)/baseline.log 2>&1 \
+	  || { grep "^flat: FAIL" $(FLAT_FAULT)/baseline.log; echo "the unchanged run fails, so the faults prove nothing"; exit 1; }
+	@$(foreach fault,$(FLAT_FAULTS),\
+	echo "Flat timing with the $(fault) fault"; \
+	if $(call flat_fault_session,$(fault)) $(PNR) flow/common/flat_timing.tcl > $(FLAT_FAULT)/$(fault).log 2>&1; then \
+	  echo "flat timing passed the $(fault) fault"; exit 1; fi; \
+	grep -E "^flat: $(flat_fault_message_$(fault))" $(FLAT_FAULT)/$(fault).log | head -3 \
+	  | grep . || { echo "flat timing failed on the $(fault) fault, but not for its reason"; exit 1; }; )
+	@echo "flat timing failed on each fault, as it must"
+
+# ---------------------------------------------------------------------------
+# Clock insertion delay, skew and slew of clk_core at SS and FF, at the lane
+# alone and flat at the top, from the same inputs as the flat timing.  Every
+# flop must arrive within CLOCK_WINDOW of the mean arrival at its level's own
+# flops, and every clock pin must meet its slew limit.
+
+CLOCK_WINDOW     := 30
+CLOCK_SLEW_LIMIT := 320
+
+# $(1) level, $(2) corner
+clock_session = $(if $(filter chroma_lane,$(1)),\
+  $(call flat_session,chroma_lane,$(2),constraints/chroma_lane_func.sdc,$(FLAT_LANE_NETLIST),$(call flat_lane_spef,$(2)),,0,1),\
+  $(call flat_session,chroma_stage,$(2),constraints/chroma_stage_func.sdc,$(FLAT_LANE_NETLIST) $(FLAT_STAGE_NETLIST),$(call flat_stage_spef,$(2)),$(call flat_lane_spef,$(2)),$(FLAT_UNCONSTRAINED),1)) \
+  FLAT_MODE=func CLOCK_WINDOW=$(CLOCK_WINDOW) CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT)
+
+clock-report: $(FLAT_ESTIMATES)
+	@mkdir -p $(FLAT)/clock
+	@status=0; \
+	$(foreach corner,$(FLAT_CORNERS),$(foreach level,chroma_lane chroma_stage,\
+	echo "Clock report of $(level) at $(corner)"; \
+	$(call clock_session,$(level),$(corner)) CLOCK_OUT=$(FLAT)/clock \
+	  $(PNR) flow/common/clock_report.tcl > $(FLAT)/clock/$(level)_$(corner).log 2>&1 || status=1; \
+	grep -E "^clock: (FAIL|group|$(level)|u_lane|worst|.*clock report at)" $(FLAT)/clock/$(level)_$(corner).log; )) \
+	exit $$status
+
+# Plant faults on the lane alone at SS, whose unchanged run must pass: one
+# leaf net of the tree 60 ps late, a slew limit of 20 ps, and a SPEF that is
+# not there.
+CLOCK_FAULT := $(FLAT)/clock_fault
+
+clock-report-fault: $(FLAT_ESTIMATES)
+	@mkdir -p $(CLOCK_FAULT)
+	printf '%s\n' '# Planted fault: 60 ps more on the leaf net of one flop' \
+	  'foreach sink [all_registers -rise_clock [get_clocks clk_core] -edge_triggered -clock_pins] {' \
+	  '  if {![get_property [get_cells -of_objects $$sink] is_memory]} {' '    break' '  }' '}' \
+	  'set net [get_nets -of_objects $$sink]' 'set driver [get_pins -of_objects $$net -filter {direction == output}]' \
+	  'foreach load [get_pins -of_objects $$net -filter {direction == input}] {' \
+	  '  set_assigned_delay -net -from $$driver -to $$load 60' '}' > $(CLOCK_FAULT)/late_leaf.sdc
+	@echo "Clock report of chroma_lane at SS, unchanged"
+	@$(call clock_session,chroma_lane,SS) CLOCK_OUT=$(CLOCK_FAULT) CLOCK_LABEL=baseline \
+	  $(PNR) flow/common/clock_report.tcl > $(CLOCK_FAULT)/baseline.log 2>&1 \
+	  || { grep "^clock: FAIL" $(CLOCK_FAULT)/baseline.log | head -5; echo "the unchanged run fails, so the faults prove nothing"; exit 1; }
+	@echo "Clock report with one leaf 60 ps late"
+	@if $(call clock_session,chroma_lane,SS) FLAT_SDC="constraints/chroma_lane_func.sdc $(CLOCK_FAULT)/late_leaf.sdc" \
+	  CLOCK_OUT=$(CLOCK_FAULT) CLOCK_LABEL=skew $(PNR) flow/common/clock_report.tcl > $(CLOCK_FAULT)/skew.log 2>&1; then \
+	  echo "the clock report passed a late leaf"; exit 1; fi; \
+	grep -E "^clock: FAIL .* flops of chroma_lane lie over" $(CLOCK_FAULT)/skew.log || { echo "the clock report failed, but not on skew"; exit 1; }
+	@echo "Clock report with a slew limit of 20 ps"
+	@if $(call clock_session,chroma_lane,SS) CLOCK_SLEW_LIMIT=20 \
+	  CLOCK_OUT=$(CLOCK_FAULT) CLOCK_LABEL=slew $(PNR) flow/common/clock_report.tcl > $(CLOCK_FAULT)/slew.log 2>&1; then \
+	  echo "the clock report passed a 20 ps slew limit"; exit 1; fi; \
+	grep -E "^clock: FAIL .* clock pins are over their slew limit" $(CLOCK_FAULT)/slew.log || { echo "the clock report failed, but not on slew"; exit 1; }
+	@echo "Clock report without the lane SPEF"
+	@if $(call clock_session,chroma_lane,SS) FLAT_SPEF=$(CLOCK_FAULT)/absent.spef \
+	  CLOCK_OUT=$(CLOCK_FAULT) CLOCK_LABEL=spef $(PNR) flow/common/clock_report.tcl > $(CLOCK_FAULT)/spef.log 2>&1; then \
+	  echo "the clock report passed without a SPEF"; exit 1; fi; \
+	grep -E "^clock: FAIL missing input" $(CLOCK_FAULT)/spef.log || { echo "the clock report failed, but not on the missing SPEF"; exit 1; }
+	@echo "the clock report failed on each fault, as it must"
 
 print-%:
 	@echo '$($*)'

@@ -70,9 +70,10 @@ budget_inputs $core [get_ports {fetch_req_valid fetch_req_op* fetch_req_x* fetch
   fetch_req_index* fetch_req_tr* fetch_req_bl* fetch_req_tag*}] $fetch_budget
 budget_outputs $core [get_ports {fetch_req_ready fetch_rsp_valid fetch_rsp_tag* fetch_rsp_data*}] $fetch_budget
 
-# Give each ring hop 40% on both sides. A hop runs from a flop in one lane over at most one partition (about 120 um)
-# to a flop in the next, and flat timing at the top checks it whole.
-set hop_budget [expr {0.40 * $core_period}]
+# Give each ring and MBIST hop 60% outside the lane on both sides. A hop runs from a flop in one lane over at most one
+# partition (about 130 um) to a flop in the next, so the two lanes take at most 40% each and the top's wire and
+# repeaters keep the rest. Flat timing at the top checks the hop whole.
+set hop_budget [expr {0.60 * $core_period}]
 
 # Budget the lane ring
 budget_inputs $core [get_ports {link_in_valid link_in_data* link_in_index* link_out_ready}] $hop_budget

@@ -190,7 +190,7 @@ luma               50% in, out    396 ps                the top's plus 30 ps for
 write-back         40% in, out    480 ps                the same, plus 30 ps
 fetch              65% in, out    270 ps                the same, plus 25 ps, so 245 ps inside the lane
 register           45% of 6.734   3.68 ns               top only
-lane ring, MBIST   own            40% in, 40% out       one hop across at most one partition
+lane ring, MBIST   own            60% in, 60% out       each lane keeps 40% a side, the hop the rest
 =================  =============  ====================  ==================================================
 
 The fetch paths are the tight ones. The request is captured in the first flop behind the port and ``fetch_req_ready``

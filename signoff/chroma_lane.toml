@@ -1,10 +1,14 @@
 include = "signoff/chroma_lane.limits.toml"
 design = "designs/chroma_lane.json"
 
+# Build folder, so that a trial build can be judged in place: -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/chroma_lane/synth.v"
-def = "build/chroma_lane/final.def"
-gds = "build/chroma_lane/final.gds"
+synth = "$build/chroma_lane/synth.v"
+def = "$build/chroma_lane/final.def"
+gds = "$build/chroma_lane/final.gds"
 
 # Modes
 [[mode]]
@@ -47,7 +51,24 @@ output_pct = [0, 25]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
-# Ring hops, reset, scan, and every port in shift
+# Ring and MBIST hops: 60% outside the lane on each side, so that the top's wire between two lanes keeps a share
+[[timing.port]]
+name = "link_*"
+modes = ["func", "mbist"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "mbist_*"
+modes = ["func", "mbist"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# Reset, scan, and every port in shift
 [[timing.port]]
 name = "*"
 input_pct = [0, 40]

@@ -1,10 +1,14 @@
 include = "signoff/chroma_stage.limits.toml"
 design = "designs/chroma_stage.json"
 
+# Build folder, so that a trial build can be judged in place: -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/chroma_stage/synth.v"
-def = "build/chroma_stage/final.def"
-gds = "build/chroma_stage/final.gds"
+synth = "$build/chroma_stage/synth.v"
+def = "$build/chroma_stage/final.def"
+gds = "$build/chroma_stage/final.gds"
 
 # Modes
 [[mode]]
@@ -49,9 +53,9 @@ model = ["tb/models/fakeregfile_32x46.v"]
 
 [[macro]]
 name = "chroma_lane"
-lef = "build/chroma_lane/chroma_lane.lef"
-gds = "build/chroma_lane/final.gds"
-lib = { slow = "build/chroma_lane/chroma_lane_SS.lib", typical = "build/chroma_lane/chroma_lane_TT.lib", fast = "build/chroma_lane/chroma_lane_FF.lib" }
+lef = "$build/chroma_lane/chroma_lane.lef"
+gds = "$build/chroma_lane/final.gds"
+lib = { slow = "$build/chroma_lane/chroma_lane_SS.lib", typical = "$build/chroma_lane/chroma_lane_TT.lib", fast = "$build/chroma_lane/chroma_lane_FF.lib" }
 
 # Crossings
 [[crossing]]

@@ -11,6 +11,11 @@ export ASAP7_USE_VT = LVT SLVT
 export CORNER       = WC
 export SDC_FILE     = $(LANE_SDC)
 
+# Slow and fast corners, so that hold is repaired at the fast one
+export CORNERS      = WC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
                          $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                          $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
@@ -32,3 +37,5 @@ export SCAN_OUT_PORT    = scan_out
 
 include $(LANE_FLOW)/floorplan.mk
 include $(LANE_FLOW)/place.mk
+include $(LANE_FLOW)/cts.mk
+include $(LANE_FLOW)/route.mk

@@ -13,7 +13,12 @@ export SDC_FILE     = $(STAGE_SDC)
 
 export ADDITIONAL_LEFS = $(LANE_VIEW_LEF)
 export ADDITIONAL_LIBS = $(LANE_VIEW_LIB)
-export GDS_ALLOW_EMPTY = fake.* chroma_lane
+export GDS_ALLOW_EMPTY = fake.*
+
+# Slow and fast corners, each with the partition's view of that corner
+export CORNERS      = WC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_VIEW_LIB)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_VIEW_FAST_LIB)
 
 # Routing layers: signals to M7, supplies on M8 and M9
 export MIN_ROUTING_LAYER = M2
@@ -28,3 +33,5 @@ export SCAN_OUT_PORT    = scan_out
 
 include $(STAGE_FLOW)/floorplan.mk
 include $(STAGE_FLOW)/place.mk
+include $(STAGE_FLOW)/cts.mk
+include $(STAGE_FLOW)/route.mk

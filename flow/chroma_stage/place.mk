@@ -4,12 +4,13 @@ export PLACE_DENSITY        = 0.55
 export PRE_IO_PLACEMENT_TCL = $(STAGE_FLOW)/pins.tcl
 
 # Port buffers are placed by hand in the side strips, so the flow's own
-# buffering is off.  Timing-driven placement strings rebuffers along the
-# lane-to-lane nets through distant rows, so it is off at the top.
+# buffering is off.  Timing-driven placement keeps the MBIST controller
+# together in the north strip: by wire length alone its address counter
+# spread to the return pins of the second slot and missed the clock by 250 ps.
 export PRE_GLOBAL_PLACE_TCL = $(STAGE_FLOW)/port_buffers.tcl
 export DONT_BUFFER_PORTS    = 1
 export STAGE_PORT_BUFFER    = BUFx4_ASAP7_75t_L
-export GPL_TIMING_DRIVEN    = 0
+export GPL_TIMING_DRIVEN    = 1
 export STAGE_LANE_RESET     = rst_core_n
 
 # Scan: the top's own flops form the head of each chain, which then runs

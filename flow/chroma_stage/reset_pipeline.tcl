@@ -51,6 +51,7 @@ proc pipeline_of {pin} {
       set stages [linsert $stages 0 $inst]
       set net [[$inst findITerm D] getNet]
     } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set stages [linsert $stages 0 $inst]
       set net [[$inst findITerm A] getNet]
     } else {
       break
@@ -67,16 +68,39 @@ foreach lane $::env(STAGE_LANES) {
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set stages [pipeline_of $pin]
-  set count [llength $stages]
-  set index 0
+  set count 0
   foreach stage $stages {
-    incr index
-    set y [expr {$start_y + ($pin_y - $start_y) * $index / $count}]
-    if {![hold_near pieces $heights $stage $pin_x $y $site]} {
+    if {[string match SDFH* [[$stage getMaster] getName]]} {
+      incr count
+    }
+  }
+
+  # Hold each flop at its share of the way, and each inverter or buffer
+  # between two stages beside the flop or pin that it drives, so that the
+  # placer cannot pull it toward the stage's scan neighbour.
+  set index 0
+  set targets {}
+  foreach stage $stages {
+    if {[string match SDFH* [[$stage getMaster] getName]]} {
+      incr index
+      lappend targets [expr {$start_y + ($pin_y - $start_y) * $index / $count}]
+    } else {
+      lappend targets ""
+    }
+  }
+  set next_y $pin_y
+  for {set i [expr {[llength $stages] - 1}]} {$i >= 0} {incr i -1} {
+    set target [lindex $targets $i]
+    if {$target eq ""} {
+      set target $next_y
+    }
+    set stage [lindex $stages $i]
+    if {![hold_near pieces $heights $stage $pin_x $target $site]} {
       utl::error FLW 941 "Reset pipeline: no free site for [$stage getName]"
     }
+    set next_y $target
     incr held
   }
-  puts "Reset pipeline: lane $lane, $count stages held along the way to its reset pin"
+  puts "Reset pipeline: lane $lane, $count stages and [expr {[llength $stages] - $count}] inverters or buffers held along the way to its reset pin"
 }
 global_connect

@@ -226,6 +226,19 @@ for {set k 0} {$k < $chain_count} {incr k} {
       $out_port disconnect
       remove_lone_tie $old_net
     }
+    if {[info exists ::env(SCAN_OUT_GATE)] && $::env(SCAN_OUT_GATE) ne ""} {
+      # Hold the scan output low outside test mode, as the RTL does: the
+      # chain's last stage has no reset, and in the functional modes the
+      # output then carries neither an unknown nor a path to time.
+      set gate [odb::dbInst_create $block [$db findMaster $::env(SCAN_OUT_GATE)] "scan_out_gate_$k"]
+      [$gate findITerm A] connect $previous
+      [$gate findITerm B] connect [port_net $::env(SCAN_MODE_PORT)]
+      if {$last_flop ne ""} {
+        $gate setLocation {*}[$last_flop getLocation]
+        $gate setPlacementStatus PLACED
+      }
+      set previous [output_net $gate Y]
+    }
     $out_port connect $previous
   }
   lappend lengths $length
