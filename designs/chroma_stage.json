@@ -72,7 +72,8 @@
       "+test=blocks +seed=8",
       "+test=params +seed=9",
       "+test=ring +seed=10",
-      "+test=modes +seed=11"
+      "+test=modes +seed=11",
+      "+test=mixed_order +seed=16"
     ]
   },
   "spec": "doc/plan.rst",

@@ -143,6 +143,10 @@ Findings of the specification work
        CTU with seven open half words, while entries of the previous CTU still waited for their flush. The bench counted
        only the CTU's own open halves.
      - low
-     - the specification now counts the previous CTU's entries until their flush; the bench's count of open halves still
-       follows the old wording, so the mixed-order case is not in any run yet
-     - open: a run with mixed luma order over short pictures, once the bench counts the leftover entries
+     - the specification counts the previous CTU's entries until their flush. The reference model now follows the eight
+       entries one by one, and two more causes of the same stall came out: a merged entry is held until its word is
+       written, which a fetch's mode read can put off, and a half word merged by read-modify-write leaves its partner an
+       entry until the flush. The bench also accepts a ring stall that shows one beat late, when a blocked beat 1 of
+       block row 15 has the next block's beat 0 behind it in the intake.
+     - ``test=mixed_order``: four luma orders in turn over pictures three CTUs wide, luma throttled, half words held by
+       entries of the previous CTU and by merged entries not yet written

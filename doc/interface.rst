@@ -168,7 +168,9 @@ runs at most two CTUs ahead. Within a CTU, ``luma_ready`` is high in every cycle
 
 * the mode merge buffer is full and a half word waits for its read-modify-write: a half that finds neither its partner
   nor a free entry among the eight, where entries of the previous CTU still wait for their flush at the start of a CTU
-  (about 50 cycles for eight entries);
+  (about 50 cycles for eight entries). An entry whose two halves have met stays taken until its word is written, which
+  a fetch's mode read of the same macro can put off by a few cycles, and when a half is written by read-modify-write,
+  its partner, arriving later, takes an entry that it keeps until the flush;
 * beat 1 of a block in block row 15 arrives while the ring has not yet sent the luma part of the CTU two earlier;
 * reset, and MBIST from the request on (see MBIST).
 

@@ -5,6 +5,13 @@ package chroma_lane_model_pkg;
   localparam int LATENCY    = 6;
   localparam int PARAMS_GAP = 8;
 
+  // Merge buffer of the mode store. The flush of eight entries takes about 50 cycles, and the model allows 10
+  // for each, so that it never frees an entry before the lane does. A merged entry stays until its word is
+  // written, which a fetch's mode read can put off, so the model holds it for 4 cycles.
+  localparam int MERGE_ENTRIES      = 8;
+  localparam int MERGE_FLUSH_CYCLES = 10;
+  localparam int MERGE_WRITE_CYCLES = 4;
+
   localparam int OP_TOP    = 0;
   localparam int OP_LEFT   = 1;
   localparam int OP_CORNER = 2;
@@ -147,8 +154,6 @@ package chroma_lane_model_pkg;
     int  dsy [64][64];
     int  dsyr [64];
     int  mode [32][32];
-    bit  half_seen [16][16];
-    int  open_halves;
 
     function new(int number, int column, bit top_row, bit row_last);
       sequence_number = number;
@@ -157,7 +162,6 @@ package chroma_lane_model_pkg;
       rlast = row_last;
       complete = 0;
       full_height = 0;
-      open_halves = 0;
       for (int row = 0; row < 64; row++) begin
         for (int col = 0; col < 64; col++) begin
           dsy[row][col] = UNKNOWN;
@@ -167,11 +171,6 @@ package chroma_lane_model_pkg;
       for (int row = 0; row < 32; row++) begin
         for (int col = 0; col < 32; col++) begin
           mode[row][col] = UNKNOWN;
-        end
-      end
-      for (int row = 0; row < 16; row++) begin
-        for (int col = 0; col < 16; col++) begin
-          half_seen[row][col] = 0;
         end
       end
     endfunction
@@ -258,6 +257,16 @@ package chroma_lane_model_pkg;
     int      previous_column [128];
     bit      previous_valid;
 
+    // merge buffer
+    bit merge_open [int];
+    int merge_written [$];
+    int merge_left;
+    int merge_left_edge;
+    int merge_full_edge;
+    int merge_full_count;
+    int merge_flush_count;
+    int merge_write_count;
+
     // chroma side
     int chroma_sequence;
     int row_value [2][64];
@@ -304,6 +313,9 @@ package chroma_lane_model_pkg;
       lane = index;
       errors = 0;
       unknown_checks = 0;
+      merge_full_count = 0;
+      merge_flush_count = 0;
+      merge_write_count = 0;
       next_lane = null;
       reset();
     endfunction
@@ -324,6 +336,11 @@ package chroma_lane_model_pkg;
       for (int row = 0; row < 128; row++) begin
         previous_column[row] = UNKNOWN;
       end
+      merge_open.delete();
+      merge_written.delete();
+      merge_left = 0;
+      merge_left_edge = 0;
+      merge_full_edge = -1000000;
       chroma_sequence = 0;
       for (int comp = 0; comp < 2; comp++) begin
         for (int pos = 0; pos < 64; pos++) begin
@@ -395,9 +412,12 @@ package chroma_lane_model_pkg;
 
       if (beat == 1) begin
         downsample_block(bx, by);
-        track_halves(bx, by);
+        track_halves(edge_number, bx, by);
         if (last_block) begin
           luma_current.complete = 1;
+          merge_left = merge_open.size();
+          merge_left_edge = edge_number;
+          merge_open.delete();
           for (int row = 0; row < 128; row++) begin
             previous_column[row] = luma_y[row][127];
           end
@@ -476,21 +496,47 @@ package chroma_lane_model_pkg;
       end
     endfunction
 
-    // Count half words whose partner block has not arrived
-    function void track_halves(int bx, int by);
-      luma_current.half_seen[by][bx] = 1;
-      if (luma_current.half_seen[by][bx ^ 1]) begin
-        luma_current.open_halves--;
+    // A half word takes its partner's entry, or a free one. A half that finds neither waits for its
+    // read-modify-write, and its partner later opens an entry that stays until the flush after the CTU.
+    function void track_halves(int edge_number, int bx, int by);
+      int address;
+      address = 8 * by + bx / 2;
+      if (merge_open.exists(address)) begin
+        merge_open.delete(address);
+        merge_written.push_back(edge_number);
+      end else if (merge_held(edge_number) < MERGE_ENTRIES) begin
+        merge_open[address] = 1;
       end else begin
-        luma_current.open_halves++;
+        merge_full_edge = edge_number;
+        merge_full_count++;
+        if (merge_open.size() + merge_writing(edge_number) < MERGE_ENTRIES) begin
+          merge_flush_count++;
+        end
+        if (merge_open.size() + merge_left_held(edge_number) < MERGE_ENTRIES) begin
+          merge_write_count++;
+        end
       end
     endfunction
 
-    function int open_halves();
-      if (luma_current == null) begin
-        return 0;
+    // Entries of the previous CTU that may still wait for their flush
+    function int merge_left_held(int edge_number);
+      return max_int(0, merge_left - (edge_number - merge_left_edge) / MERGE_FLUSH_CYCLES);
+    endfunction
+
+    // Merged entries whose word may not be written yet
+    function int merge_writing(int edge_number);
+      while (merge_written.size() > 0 && edge_number - merge_written[0] >= MERGE_WRITE_CYCLES) begin
+        void'(merge_written.pop_front());
       end
-      return luma_current.open_halves;
+      return merge_written.size();
+    endfunction
+
+    function int merge_held(int edge_number);
+      return merge_open.size() + merge_writing(edge_number) + merge_left_held(edge_number);
+    endfunction
+
+    function int open_halves();
+      return merge_open.size();
     endfunction
 
     function int luma_done_count();

@@ -12,6 +12,10 @@ package chroma_stage_stim_pkg;
   localparam int LUMA_COLUMNS  = 3;
   localparam int LUMA_SPLITS   = 4;
 
+  // the first four orders in turn, by CTU column and row, and also by picture
+  localparam int LUMA_BY_CTU     = -1;
+  localparam int LUMA_BY_PICTURE = -2;
+
   // chroma partitions
   localparam int CHROMA_MIXED    = 0;
   localparam int CHROMA_LARGE    = 1;
@@ -270,9 +274,11 @@ package chroma_stage_stim_pkg;
     int marks_last_edge;
     int chroma_end_edge [64];
     int luma_done_edge [64];
+    int luma_flush_cycles [64];
     int first_fetch_delay_max;
     int luma_ahead_count;
-    bit after_row15_beat0;
+    bit row15_waiting;
+    bit last_row15_beat1;
     int errors;
 
     function new(int index, longint unsigned seed);
@@ -331,9 +337,13 @@ package chroma_stage_stim_pkg;
       wb_taken = 0;
       paused = 0;
       in_burst = 0;
-      after_row15_beat0 = 0;
+      row15_waiting = 0;
+      last_row15_beat1 = 0;
       last_beat_of_ctu = -1;
       luma_first_edge = -1;
+      for (int ctu = 0; ctu < 64; ctu++) begin
+        luma_flush_cycles[ctu] = 0;
+      end
       for (int comp = 0; comp < 2; comp++) begin
         for (int pos = 0; pos < 64; pos++) begin
           row_writer[comp][pos] = -1;
@@ -1490,7 +1500,10 @@ package chroma_stage_stim_pkg;
       if (luma_offer != null && luma_ready) begin
         luma_taken = 1;
         luma_accepted++;
-        after_row15_beat0 = luma_offer.header[7:4] == 15 && luma_offer.header[16] == 0;
+        // A beat 1 of block row 15 that waits for the ring sits in the intake with one beat behind it, so the
+        // stall shows once that next beat is taken.
+        row15_waiting = (luma_offer.header[7:4] == 15 && luma_offer.header[16] == 0) || last_row15_beat1;
+        last_row15_beat1 = luma_offer.header[7:4] == 15 && luma_offer.header[16] == 1;
         if (luma_offer.first_of_ctu) begin
           luma_first_edge = next_edge;
           if (luma_done >= 2 && (chroma_ended < luma_done - 1 ||
@@ -1516,7 +1529,8 @@ package chroma_stage_stim_pkg;
       end
     endfunction
 
-    // The first fetch of a CTU waits only for its luma, the previous CTU and, outside a first row, the ring.
+    // The first fetch of a CTU waits only for its luma, with the flush of the merge buffer, the previous CTU
+    // and, outside a first row, the ring.
     // The ring sends a CTU's words one per cycle after its last write-back, and words of the row in use are
     // taken at once, so the bound below leaves the lane 40 cycles of its own latency.
     function void check_first_fetch(int accept_edge);
@@ -1525,10 +1539,10 @@ package chroma_stage_stim_pkg;
       int     c;
       c = chroma_ended;
       job = jobs[fetch_offer.job];
-      if (luma_done <= c || job.luma_style == LUMA_COLUMNS) begin
+      if (luma_done <= c) begin
         return;
       end
-      ready_edge = luma_done_edge[c % 64];
+      ready_edge = luma_done_edge[c % 64] + luma_flush_cycles[c % 64];
       if (c > 0 && chroma_end_edge[(c - 1) % 64] > ready_edge) begin
         ready_edge = chroma_end_edge[(c - 1) % 64];
       end
@@ -1672,7 +1686,11 @@ package chroma_stage_stim_pkg;
           job.top = (row == 0);
           job.rlast = (c == picture_width - 1);
           job.short_row = picture_short && (row == picture_rows - 1);
-          job.luma_style = (luma_style < 0) ? (c + row) % 4 : luma_style;
+          case (luma_style)
+            LUMA_BY_CTU: job.luma_style = (c + row) % 4;
+            LUMA_BY_PICTURE: job.luma_style = (c + row + pictures) % 4;
+            default: job.luma_style = luma_style;
+          endcase
           job.chroma_style = chroma_style;
           job.knobs = knobs;
           if (row > 0 && row_first_job.exists(row - 1)) begin

@@ -9,6 +9,10 @@ module chroma_stage_tb;
   localparam int N = 6;
   localparam real REG_PERIOD_NS = 6.734;
 
+  // A half word that finds the merge buffer full waits for its read-modify-write, behind the flush of up to
+  // eight entries of the previous CTU, so luma may stall for this long after it.
+  localparam int MERGE_STALL_CYCLES = 120;
+
   // clocks and resets
   logic clk_core;
   logic clk_reg;
@@ -124,7 +128,6 @@ module chroma_stage_tb;
   int          mbist_window_start;
   int          mbist_window_end;
   int          last_transfer_edge;
-  int          last_open8 [N];
   bit          fetch_open [N];
   bit          wb_may_stall [N];
   bit          wb_rule_on [N];
@@ -142,6 +145,9 @@ module chroma_stage_tb;
   logic [16:0] last_luma_header [N];
   logic [16:0] luma_low_header [N];
   int          luma_low_open [N];
+  int          luma_low_left [N];
+  int          merge_full_seen [N];
+  int          merge_full_age [N];
   int          luma_low_cycles [N];
   int          fetch_low_cycles [N];
   int          wb_hold_cycles [N];
@@ -398,19 +404,34 @@ module chroma_stage_tb;
         wb_low_cycles[lane] = 0;
       end
 
-      // the merge buffer drains in free cycles after more than eight half words were open
-      if (luma_in_ctu[lane] && luma_ready[lane] !== 1'b1 && !engines.lanes[lane].after_row15_beat0 &&
-          now - last_open8[lane] > 600) begin
+      // the merge buffer drains in free cycles after a half word found it full
+      if (luma_in_ctu[lane] && luma_ready[lane] !== 1'b1 && !engines.lanes[lane].row15_waiting &&
+          merge_full_age[lane] > MERGE_STALL_CYCLES) begin
         if (luma_low_cycles[lane] == 0) begin
           luma_low_open[lane] = model.lanes[lane].open_halves();
+          luma_low_left[lane] = model.lanes[lane].merge_left_held(now);
           luma_low_header[lane] = last_luma_header[lane];
         end
         luma_low_cycles[lane]++;
       end else if (luma_low_cycles[lane] > 0) begin
-        fail($sformatf("lane %0d: luma_ready was low for %0d cycles inside luma CTU %0d with %0d half words open, after beat %0d of block (%0d, %0d)",
+        fail($sformatf("lane %0d: luma_ready was low for %0d cycles inside luma CTU %0d with %0d half words open and %0d entries of the previous CTU held, after beat %0d of block (%0d, %0d)",
                        lane, luma_low_cycles[lane], model.lanes[lane].luma_sequence, luma_low_open[lane],
-                       luma_low_header[lane][16], luma_low_header[lane][3:0], luma_low_header[lane][7:4]));
+                       luma_low_left[lane], luma_low_header[lane][16], luma_low_header[lane][3:0],
+                       luma_low_header[lane][7:4]));
         luma_low_cycles[lane] = 0;
+      end
+    end
+  endfunction
+
+  // Cycles since a half word last found the merge buffer full. A half of block row 15 reaches the buffer only
+  // after the ring releases it, so the age stands still while the ring holds the intake.
+  function void age_merge_full();
+    for (int lane = 0; lane < N; lane++) begin
+      if (model.lanes[lane].merge_full_edge != merge_full_seen[lane]) begin
+        merge_full_seen[lane] = model.lanes[lane].merge_full_edge;
+        merge_full_age[lane] = (merge_full_seen[lane] < 0) ? 1000000 : 0;
+      end else if (!(luma_ready[lane] === 1'b0 && engines.lanes[lane].row15_waiting)) begin
+        merge_full_age[lane]++;
       end
     end
   endfunction
@@ -429,7 +450,7 @@ module chroma_stage_tb;
       end else begin
         wb_hold_cycles[lane] = 0;
       end
-      if (luma_in_ctu[lane] && luma_ready[lane] === 1'b0 && engines.lanes[lane].after_row15_beat0 &&
+      if (luma_in_ctu[lane] && luma_ready[lane] === 1'b0 && engines.lanes[lane].row15_waiting &&
           engines.lanes[lane].luma_offer != null) begin
         luma_ring_stalls++;
       end
@@ -482,10 +503,8 @@ module chroma_stage_tb;
       if (!wb_rule_on[lane] && rules_active && wb_ready[lane] === 1'b1) begin
         wb_rule_on[lane] = 1;
       end
-      if (model.lanes[lane].open_halves() > 8) begin
-        last_open8[lane] = now;
-      end
     end
+    age_merge_full();
     check_readies(now);
     count_holds();
 
@@ -549,6 +568,11 @@ module chroma_stage_tb;
       engine = engines.lanes[lane];
       if (engine.luma_taken) begin
         model.luma_beat(lane, next_edge, engine.luma_offer.data, engine.luma_offer.mode, engine.luma_offer.header);
+        // the CTU's modes are stored once the flush is done, and its last two halves may still be merging
+        if (engine.luma_offer.last_of_ctu) begin
+          engine.luma_flush_cycles[(engine.luma_done - 1) % 64] =
+              MERGE_FLUSH_CYCLES * (model.lanes[lane].merge_left + 2);
+        end
         luma_in_ctu[lane] = !engine.luma_offer.last_of_ctu;
         last_luma_header[lane] = engine.luma_offer.header;
         last_transfer_edge = next_edge;
@@ -876,7 +900,6 @@ module chroma_stage_tb;
       luma_low_cycles[lane] = 0;
       fetch_low_cycles[lane] = 0;
       luma_in_ctu[lane] = 0;
-      last_open8[lane] = -1000;
     end
     model.core_reset();
     rules_active = 0;
@@ -1118,6 +1141,8 @@ module chroma_stage_tb;
       $display("%s: DM checked at %0d of the 1024 4x4 luma positions of a CTU; luma a full CTU ahead of chroma %0d times",
                test_name, positions, ahead);
     end
+    $display("%s: %0d half words found the merge buffer full, %0d only through entries of the previous CTU, %0d only through merged entries not yet written",
+             test_name, merge_hits(0), merge_hits(1), merge_hits(2));
     $display("FIGURE cycles %0d", edge_count);
     total += errors + model.errors() + truth_notes;
     $display("%s: %0d reference samples compared with the pictures, %0d differ", test_name, truth_checks,
@@ -1180,6 +1205,19 @@ module chroma_stage_tb;
     if (hits == 0) begin
       fail_always($sformatf("directed case not reached: %s", what));
     end
+  endfunction
+
+  function int merge_hits(int kind);
+    int total;
+    total = 0;
+    for (int lane = 0; lane < N; lane++) begin
+      case (kind)
+        1: total += model.lanes[lane].merge_flush_count;
+        2: total += model.lanes[lane].merge_write_count;
+        default: total += model.lanes[lane].merge_full_count;
+      endcase
+    end
+    return total;
   endfunction
 
   function int marks(string kind);
@@ -1549,7 +1587,7 @@ module chroma_stage_tb;
     settle_register_side();
     $display("[%0d] %s: ternary and height-2 blocks, luma splits, write-back against fetch, half-group bottom rows",
              edge_count, test_name);
-    new_picture(30, 17, 1, 0, 3, -1, CHROMA_DIRECTED,
+    new_picture(30, 17, 1, 0, 3, LUMA_BY_CTU, CHROMA_DIRECTED,
                 KNOB_INTERLEAVE_LEFT | KNOB_SAME_EDGE | KNOB_NEXT_CYCLE | KNOB_EXTRA_OPS | KNOB_HALF_BOTTOM, 2);
     start_traffic();
     wait_idle(60000);
@@ -1593,7 +1631,7 @@ module chroma_stage_tb;
     wait_out_of_reset();
     settle_register_side();
     $display("[%0d] %s: PARAMS gaps and operations 5 to 7", edge_count, test_name);
-    new_picture(30, 17, 1, 0, 1, -1, CHROMA_SMALL,
+    new_picture(30, 17, 1, 0, 1, LUMA_BY_CTU, CHROMA_SMALL,
                 KNOB_PARAMS_EARLY | KNOB_PARAMS_EXACT | KNOB_PARAMS_MISSING | KNOB_EXTRA_OPS, 2);
     start_traffic();
     wait_idle(60000);
@@ -1612,6 +1650,24 @@ module chroma_stage_tb;
     wait_idle(60000);
   endtask
 
+  // Six pictures three CTUs wide with a 112-line last row, the luma order changing by CTU and by picture and
+  // the luma offers throttled. A column-order CTU leaves entries for the flush, and a half word that a
+  // read-modify-write merged leaves its partner an entry until the flush.
+  task automatic test_mixed_order();
+    wait_out_of_reset();
+    settle_register_side();
+    $display("[%0d] %s: six 384x368 pictures on lanes 0 to 2, four luma orders in turn, luma offers throttled",
+             edge_count, test_name);
+    engines.throttle(10, 0, 0);
+    for (int n = 0; n < 6; n++) begin
+      new_picture(3, 3, 1, 0, 2, LUMA_BY_PICTURE, CHROMA_MIXED, 0);
+    end
+    start_traffic();
+    wait_idle(60000);
+    require_hits("half word held by entries of the previous CTU", merge_hits(1));
+    require_hits("half word held by a merged entry not yet written", merge_hits(2));
+  endtask
+
   // Cycle limits about twice each run's length, so that a hang ends early
   function int cycle_limit(string name);
     case (name)
@@ -1626,6 +1682,7 @@ module chroma_stage_tb;
       "params": return 15000;
       "ring": return 15000;
       "modes": return 30000;
+      "mixed_order": return 40000;
       default: return 1000;
     endcase
   endfunction
@@ -1643,6 +1700,7 @@ module chroma_stage_tb;
       "params": test_params();
       "modes": test_modes();
       "ring": test_ring();
+      "mixed_order": test_mixed_order();
       default: fail($sformatf("no test named %s", name));
     endcase
   endtask
@@ -1686,6 +1744,8 @@ module chroma_stage_tb;
       expected[lane] = new();
       luma_low_cycles[lane] = 0;
       fetch_low_cycles[lane] = 0;
+      merge_full_seen[lane] = -1;
+      merge_full_age[lane] = 1000000;
       wb_hold_cycles[lane] = 0;
       wb_low_cycles[lane] = 0;
       wb_after_short[lane] = 0;
@@ -1694,7 +1754,6 @@ module chroma_stage_tb;
         history_tag[lane][slot] = -1;
         history_edge[lane][slot] = -1;
       end
-      last_open8[lane] = -1000;
       fetch_open[lane] = 0;
       wb_may_stall[lane] = 0;
       wb_rule_on[lane] = 0;
