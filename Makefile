@@ -61,7 +61,7 @@ LANE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               DONT_USE_CELLS="$(KIT_DONT_USE) DFFHQx4_ASAP7_75t_*" \
               LANE_SDC=$(PROJECT_ROOT)/$(LANE_SDC)
 
-.PHONY: lane-synth lane-floorplan lane-place lane-equivalence
+.PHONY: lane-synth lane-floorplan lane-place lane-equivalence lane-equivalence-final
 
 lane-synth: $(LANE)/synth.v
 
@@ -160,9 +160,21 @@ lane-equivalence: $(LANE)/equivalence/passed
 $(LANE)/equivalence/passed: $(LANE)/placed.def $(LANE)/synth.v
 	@echo "Equivalence of chroma_lane"
 	@mkdir -p $(LANE)/equivalence
-	EQ_DB=$(LANE_RESULTS)/3_place.odb EQ_NETLIST=$(LANE)/equivalence/placed_noscan.v EQ_REMOVE_PORTS="scan_out*" EQ_DROP_CELLS="scan_lockup_*" \
+	EQ_DB=$(LANE_RESULTS)/3_place.odb EQ_NETLIST=$(LANE)/equivalence/placed_noscan.v EQ_REMOVE_PORTS="scan_out*" EQ_DROP_CELLS="scan_lockup_* scan_out_gate_* scan_out_buffer_*" \
 	  $(PNR) flow/common/equivalence_netlist.tcl > $(LANE)/equivalence/netlist.log 2>&1
 	$(call equivalence_check,$(LANE)/equivalence,chroma_lane,$(LANE_RTL),$(LANE)/equivalence/placed_noscan.v,$(CELL_LIBS) $(MACRO_LIBS),clk_core,scan_en:0 scan_mode:0,scan_out,$(LANE)/stages,rst_core_n:0,32)
+	touch $@
+
+# The same proof for the routed netlist, which the clock tree, timing repair
+# and hold buffers have changed
+lane-equivalence-final: $(LANE)/equivalence_final/passed
+
+$(LANE)/equivalence_final/passed: $(LANE)/final.gds $(LANE)/synth.v
+	@echo "Equivalence of the routed chroma_lane"
+	@mkdir -p $(LANE)/equivalence_final
+	EQ_DB=$(LANE_RESULTS)/6_final.odb EQ_NETLIST=$(LANE)/equivalence_final/final_noscan.v EQ_REMOVE_PORTS="scan_out*" EQ_DROP_CELLS="scan_lockup_* scan_out_gate_* scan_out_buffer_*" \
+	  $(PNR) flow/common/equivalence_netlist.tcl > $(LANE)/equivalence_final/netlist.log 2>&1
+	$(call equivalence_check,$(LANE)/equivalence_final,chroma_lane,$(LANE_RTL),$(LANE)/equivalence_final/final_noscan.v,$(CELL_LIBS) $(MACRO_LIBS),clk_core,scan_en:0 scan_mode:0,scan_out,$(LANE)/stages,rst_core_n:0,32)
 	touch $@
 
 # Views of the placed partition for the top: abstract, and timing at each
@@ -189,11 +201,17 @@ $(LANE_VIEW_SDC): $(LANE_SDC)
 	@mkdir -p $(dir $@)
 	sed '/^set_driving_cell/d' $< > $@
 
-$(LANE_VIEW_LEF) $(LANE_VIEW_LIBS) &: $(LANE)/final.gds $(LANE_VIEW_SDC)
+# The views come from the routed lane, or with LANE_VIEW_FROM=placed from
+# the placed one on estimated wires, as CI times the top before routing.
+LANE_VIEW_FROM ?= final
+LANE_VIEW_INPUT = $(if $(filter placed,$(LANE_VIEW_FROM)),$(LANE)/placed.def,$(LANE)/final.gds)
+LANE_VIEW_DB    = $(if $(filter placed,$(LANE_VIEW_FROM)),$(LANE_RESULTS)/3_place.odb,$(LANE_RESULTS)/6_final.odb)
+
+$(LANE_VIEW_LEF) $(LANE_VIEW_LIBS) &: $(LANE_VIEW_INPUT) $(LANE_VIEW_SDC)
 	@echo "Views of chroma_lane"
 	@for corner in $(VIEW_CORNERS); do \
 	  case $$corner in SS) libs="$(call corner_libs,SS)";; TT) libs="$(call corner_libs,TT)";; FF) libs="$(call corner_libs,FF)";; esac; \
-	  VIEW_LIBS="$$libs $(MACRO_LIBS)" VIEW_DB=$(LANE_RESULTS)/6_final.odb VIEW_SDC=$(LANE_VIEW_SDC) \
+	  VIEW_LIBS="$$libs $(MACRO_LIBS)" VIEW_DB=$(LANE_VIEW_DB) VIEW_SDC=$(LANE_VIEW_SDC) VIEW_FROM=$(LANE_VIEW_FROM) \
 	  VIEW_LIBRARY=chroma_lane_$$corner VIEW_LIB=$(LANE)/chroma_lane_$$corner.lib VIEW_LEF=$(LANE_VIEW_LEF) \
 	    $(PNR) flow/common/write_views.tcl > $(LANE)/views_$$corner.log 2>&1 || { tail -20 $(LANE)/views_$$corner.log; exit 1; }; \
 	done
@@ -710,12 +728,47 @@ clock-report-fault: $(FLAT_ESTIMATES)
 	grep -E "^clock: FAIL missing input" $(CLOCK_FAULT)/spef.log || { echo "the clock report failed, but not on the missing SPEF"; exit 1; }
 	@echo "the clock report failed on each fault, as it must"
 
+# ---------------------------------------------------------------------------
+# Full sign-off: both levels rebuilt to GDS, the sign-off command on each,
+# one at a time for memory, then the project's own checks of the targets
+# that it does not measure.  Every step runs; the table at the end names
+# the ones that failed, and the target fails if any did.
+
+SIGNOFF_THREADS ?= 4
+SIGNOFF_OUT     := $(BUILD)/signoff
+SIGNOFF_SPEFS    = FLAT_LANE_SPEF_SS=$(LANE_RESULTS)/6_final.spef FLAT_LANE_SPEF_FF=$(LANE_RESULTS)/6_final.spef \
+                   FLAT_STAGE_SPEF_SS=$(STAGE_RESULTS)/6_final.spef FLAT_STAGE_SPEF_FF=$(STAGE_RESULTS)/6_final.spef
+SIGNOFF_CHECKS   = check-layout-lane check-layout-stage check-vt-final check-ir-sum \
+                   lane-scan-shift stage-scan-shift four-state stage-four-state flat-timing clock-report
+
+.PHONY: signoff
+signoff: $(LANE)/final.gds $(LANE_VIEW_LEF) $(LANE_VIEW_LIBS) $(STAGE)/final.gds
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_OUT)/summary.txt
+	@for level in chroma_lane chroma_stage; do \
+	  echo "Sign-off of $$level"; \
+	  signoff run signoff/$$level.toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$$level --record \
+	    > $(SIGNOFF_OUT)/$$level.log 2>&1; status=$$?; \
+	  verdict=$$(grep -o '^SIGNOFF [A-Z]*' $(SIGNOFF_OUT)/$$level.log | tail -1); \
+	  echo "$$level: $${verdict:-no verdict} (exit $$status)" | tee -a $(SIGNOFF_OUT)/summary.txt; \
+	done
+	@for check in $(SIGNOFF_CHECKS); do \
+	  echo "Check $$check"; \
+	  if $(MAKE) --no-print-directory $$check $(SIGNOFF_SPEFS) > $(SIGNOFF_OUT)/$$check.log 2>&1; \
+	  then result=pass; else result=FAIL; fi; \
+	  echo "$$check: $$result" | tee -a $(SIGNOFF_OUT)/summary.txt; \
+	done
+	@echo "Summary in $(SIGNOFF_OUT)/summary.txt"
+	@! grep -q -v -e ': pass$$' -e ': SIGNOFF PASS' $(SIGNOFF_OUT)/summary.txt
+
 print-%:
 	@echo '$($*)'
 
-# Small layout pictures for the run records, drawn from the placed DEFs
+# Small layout pictures for the run records, drawn from the routed DEFs
 .PHONY: pictures
-pictures: $(LANE)/placed.def
+pictures: $(LANE)/final.def $(STAGE)/final.def
 	@mkdir -p runs
-	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=1200 PICTURE_LEFS="$(LANE_LEFS)" PICTURE_DEF=$(LANE)/placed.def PICTURE_PNG=runs/chroma_lane_placed.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=1200 PICTURE_LEFS="$(LANE_LEFS)" PICTURE_DEF=$(LANE)/final.def PICTURE_PNG=runs/chroma_lane_routed.png \
 	  openroad -exit -no_init -threads $(THREADS) flow/common/picture.tcl > $(LANE)/picture_small.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=500 PICTURE_LEFS="$(STAGE_LEFS)" PICTURE_DEF=$(STAGE)/final.def PICTURE_PNG=runs/chroma_stage_routed.png \
+	  openroad -exit -no_init -threads $(THREADS) flow/common/picture.tcl > $(STAGE)/picture_small.log 2>&1

@@ -50,8 +50,9 @@ proc budget_outputs {reference ports delay} {
 
 # Add the top's port buffer and its wire to the lane pin to the top's budgets. A BUFx4 at the slow corner takes
 # about 15 ps. The wire adds about 10 ps on the fetch pins, which face the east port strip, and about 15 ps on the
-# luma and write-back pins, which spread along their edges.
-set fetch_allowance 25
+# luma and write-back pins, which spread along their edges. The fetch pins also lose the spread of the partitions'
+# clock pins at the top, about 10 ps in the routed top (run stage-route-1).
+set fetch_allowance 35
 set edge_allowance 30
 
 # Budget the luma ingest

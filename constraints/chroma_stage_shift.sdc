@@ -76,3 +76,21 @@ budget_outputs $core [get_ports scan_out*] $scan_budget
 # Time both reset ports as inputs of their domains, which test mode drives straight from the ports
 budget_inputs $core [get_ports rst_core_n] [expr {0.40 * $core_period}]
 budget_inputs $reg [get_ports rst_reg_n] [expr {0.40 * $reg_period}]
+
+# Drop the hold check of the functional crossings between the two clocks, which end on D pins. While scan_en is high
+# every flop loads its SI pin, so these paths carry nothing. The scan hops between the clocks end on SI pins behind
+# lockup latches and keep their checks.
+foreach {from to} {clk_reg clk_core clk_core clk_reg} {
+  set crossing_pins {}
+  foreach pin [get_pins -of_objects [all_registers -clock $to -edge_triggered]] {
+    if {[get_property $pin lib_pin_name] eq "D"} {
+      lappend crossing_pins $pin
+    }
+  }
+  set_false_path -hold -from [get_clocks $from] -to $crossing_pins
+}
+
+# Drop the hold check from each reset port to the first stage of its synchronizer, for the same reason. The reset
+# reaches its domain through the test bypass, and those paths keep their checks.
+set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}] \
+  -to [get_pins {u_reset_ctrl.u_core_sync.stage1*/D u_reset_ctrl.u_reg_sync.stage1*/D}]

@@ -188,17 +188,36 @@ interface          top budget     left at the top       partition budget
 =================  =============  ====================  ==================================================
 luma               50% in, out    396 ps                the top's plus 30 ps for the top's buffer and wire
 write-back         40% in, out    480 ps                the same, plus 30 ps
-fetch              65% in, out    270 ps                the same, plus 25 ps, so 245 ps inside the lane
+fetch              65% in, out    270 ps                the same, plus 35 ps, so 235 ps inside the lane
 register           45% of 6.734   3.68 ns               top only
 lane ring, MBIST   own            60% in, 60% out       each lane keeps 40% a side, the hop the rest
 =================  =============  ====================  ==================================================
 
 The fetch paths are the tight ones. The request is captured in the first flop behind the port and ``fetch_req_ready``
-and the response come straight from flops, so each side has 245 ps inside the partition for the pin, its buffer and
+and the response come straight from flops, so each side has 235 ps inside the partition for the pin, its buffer and
 the wire to the flop. The fetch port flops therefore sit at the partition's east edge.
 
 At the top the partitions' timing arcs carry their own clock insertion delay. The top's tree delivers each partition's
 clock pin early by that delay, so that the partitions' port flops arrive within 30 ps of the top's own registers.
+
+Clock trees
+-----------
+
+The partition's tree is built of ``BUFx12f``, ``BUFx8`` and ``BUFx4f`` with a skew limit of 25 ps, and its wires are
+estimated on M5, where it is routed. The SRAM clock pins are taken off the clock net before the tree is built, because
+the tree builder would otherwise give them a macro tree of their own. After the tree each SRAM clock pin gets a
+``BUFx8`` of its own beside the pin, fed from the same net as the nearest ungated leaf buffer, so that the macro is
+clocked at the level of the registers that feed it. A macro clock pin loads 25 fF, which a leaf cannot take on top of
+its registers: hung on the leaves directly, the macros' leaves reached 466 ps of slew. Routed and extracted (run
+lane-route-3), the flops are clocked between 235 and 259 ps after the clock pin at SS, 249 ps on average, and the
+slow view gives an insertion delay of 262 ps.
+Every SRAM input needs 50 ps of hold at each corner, which takes about 11,600 hold buffers in the partition.
+
+The top's tree reads each partition's insertion delay from the ``max_clock_tree_path`` of its slow timing view. After
+the tree is built, the flow compares the mean arrival at the partitions' inner registers (pin arrival plus insertion)
+with the mean at the top's own ``clk_core`` registers. While the partitions are later by more than 10 ps, each leaf of
+the top's registers gets one more buffer stage. The tree's cells are then kept as built and where they stand through
+timing repair, which otherwise sized and moved them and made the partitions' clock pins up to 75 ps later.
 
 Floorplan
 ---------
@@ -220,7 +239,16 @@ the setting nearest 24,000 cells (4 saves only about 170 cells), and it is the o
 with 4 a CTU's luma takes 1,023 cycles against the limit of 599.
 
 The outline follows from 54% starting utilization with flops counted at scan size: 27,379 um2, a core of
-235.0 x 116.6 um and a die of 237.2 x 118.8 um. The outline is fixed at RTL freeze.
+235.0 x 116.6 um and a die of 237.2 x 118.8 um.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the commit that declares it in the README. Its synthesis gives 38,620 cells for ``chroma_lane``
+(13,597 registers, 13,617 um2 with the macros; the sign-off command counts 38,436) and 1,288 cells for the top's own
+logic (328 registers). The outline stands as derived above: a partition core of 235.0 x 116.6 um in a die of
+237.2 x 118.8 um, and a top die of 249.3 x 779.8 um. After the freeze an RTL change needs a reason from a report, a
+review or a failing test, named in its commit.
 
 Inside a partition the macros stand in one band along the north edge, with their pin edges (M4, at the macro's left
 edge, or right edge when mirrored) facing each other in pairs across narrow channels. The two dsY banks and the mode
@@ -260,6 +288,10 @@ cells whose test enable is ``scan_en``. Each partition has eight chains, balance
 the first placement. The top joins them: top chain ``k`` runs from ``scan_in[k]`` through the top's own segment and chain
 ``k`` of lanes 0 to 5 in ring order to ``scan_out[k]``. A lockup latch stands where a chain changes clock tree.
 ``scan_mode`` holds the synchronizers and reset paths in a testable state.
+
+Each partition's ``scan_out`` is held low outside test mode by an AND with ``scan_mode`` behind the chain's last
+lockup latch, with a buffer at the port. The RTL ties these outputs low, the chain's last stage has no reset, and in
+the functional modes the output then carries neither an unknown nor a path to time.
 
 Verification
 ------------

@@ -23,7 +23,7 @@ sdc = ["constraints/chroma_lane_mbist.sdc"]
 name = "shift"
 sdc = ["constraints/chroma_lane_shift.sdc"]
 
-# Port budgets: the top's plus 30 ps (25 on fetch) for the top's port buffer and wire
+# Port budgets: the top's plus 30 ps (35 on fetch) for the top's port buffer and wire, and on fetch the clock spread
 [[timing.port]]
 name = "luma_*"
 modes = ["func", "mbist"]
@@ -39,8 +39,8 @@ output_ns = [0, 0.3667]
 [[timing.port]]
 name = "fetch_*"
 modes = ["func", "mbist"]
-input_ns = [0, 0.5721]
-output_ns = [0, 0.5721]
+input_ns = [0, 0.5821]
+output_ns = [0, 0.5821]
 
 # Scan outputs in the functional modes, where a chain's last lockup latch launches at the falling edge
 [[timing.port]]
@@ -93,6 +93,11 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Register names
+[[retimed]]
+registers = ["u_cclm_unit.result*"]
+reason = "synthesis names each bit of this register array by both array indices, where the RTL reader folds the inner index into the bit number, so no bit pairs by name; the equivalence check of the routed netlist (make lane-equivalence-final) proves them"
 
 [[allow]]
 what = "latch"

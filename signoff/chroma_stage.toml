@@ -56,6 +56,7 @@ name = "chroma_lane"
 lef = "$build/chroma_lane/chroma_lane.lef"
 gds = "$build/chroma_lane/final.gds"
 lib = { slow = "$build/chroma_lane/chroma_lane_SS.lib", typical = "$build/chroma_lane/chroma_lane_TT.lib", fast = "$build/chroma_lane/chroma_lane_FF.lib" }
+report = "$build/signoff/chroma_lane/report.json"
 
 # Crossings
 [[crossing]]
@@ -101,3 +102,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[fault]]
 patch = "tests/faults/crossing_false_path.patch"
 fails = "constrained:crossings/func"
+
+[[fault]]
+patch = "tests/faults/merge_buffer_seven.patch"
+fails = "bench:run/test=mixed_order,seed=16"

@@ -18,6 +18,8 @@ export MACRO_PLACEMENT_TCL = $(LANE_FLOW)/macros.tcl
 export LANE_MODE_STORE     = *mode*
 export LANE_PIN_CHANNEL    = 3.24
 export LANE_MIDDLE_GAP     = 3.24
+# The macros' widths are off the site grid, so backs placed together snap
+# 0.01 um apart, under the spacing of their obstructions.
 export LANE_BACK_GAP       = 0.216
 export LANE_CHANNEL_MOUTH  = 4
 export MACRO_ROWS_HALO_X   = 1.08
@@ -30,3 +32,5 @@ export PDN_TCL             = $(LANE_FLOW)/pdn.tcl
 export LANE_M5_PITCH       = 5.4
 export LANE_M6_PITCH       = 5.4
 export LANE_MACRO_M5_PITCH = 2.7
+export LANE_REGFILE_M5_PITCH = 0.81
+export LANE_REGFILE_MASTERS  = fakeregfile*

@@ -16,16 +16,30 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Macro grid: M5 straps across the SRAMs' M4 supply rails, joined to the M6 straps
-set macro_masters {}
+# Macro grids: M5 straps across the SRAMs' M4 supply rails, joined to the M6
+# straps.  The register files get straps at a finer pitch: with two straps
+# each they drew 1.4% of drop through their few cuts (run lane-route-1).
+set sram_masters {}
+set regfile_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} {
-    lappend macro_masters [$master getName]
+  if {![$master isBlock]} {
+    continue
+  }
+  if {[string match $::env(LANE_REGFILE_MASTERS) [$master getName]]} {
+    lappend regfile_masters [$master getName]
+  } else {
+    lappend sram_masters [$master getName]
   }
 }
-define_pdn_grid -name sram -macro -cells [lsort -unique $macro_masters] -voltage_domains CORE \
+define_pdn_grid -name sram -macro -cells [lsort -unique $sram_masters] -voltage_domains CORE \
   -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(LANE_MACRO_M5_PITCH) -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+define_pdn_grid -name regfile -macro -cells [lsort -unique $regfile_masters] -voltage_domains CORE \
+  -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(LANE_REGFILE_M5_PITCH) -offset 0.3
+add_pdn_connect -grid regfile -layers {M4 M5}
+add_pdn_connect -grid regfile -layers {M5 M6}

@@ -12,4 +12,5 @@ export SCAN_END_LOCKUP  = 1
 export SCAN_BAND        = 2.16
 export SCAN_SYNC_FIRST  = *stage1*
 export SCAN_OUT_GATE    = AND2x2_ASAP7_75t_L
+export SCAN_OUT_BUFFER  = BUFx4_ASAP7_75t_L
 export SCAN_MODE_PORT   = scan_mode

@@ -18,7 +18,8 @@ export LEVEL_SDC              = $(STAGE_SDC)
 export BLOCK_CLOCK_VIEW      = $(LANE_VIEW_LIB)
 export BLOCK_CLOCK_TOLERANCE = 10
 
-# Repair margins
-export SETUP_SLACK_MARGIN  = 5
+# Repair margins: setup at the top read 20 ps worse after extraction than at
+# global route
+export SETUP_SLACK_MARGIN  = 15
 export HOLD_SLACK_MARGIN   = 10
 export HOLD_BUFFER_PERCENT = 40

@@ -34,7 +34,13 @@ while {$changed} {
   set changed 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![string match $::env(EQ_DROP_CELLS) [$inst getName]] && ![regexp {^(BUF|INV|HB)} $master]} {
+    set listed 0
+    foreach pattern $::env(EQ_DROP_CELLS) {
+      if {[string match $pattern [$inst getName]]} {
+        set listed 1
+      }
+    }
+    if {!$listed && ![regexp {^(BUF|INV|HB)} $master]} {
       continue
     }
     if {[drives_nothing $inst]} {

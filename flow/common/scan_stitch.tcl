@@ -238,6 +238,15 @@ for {set k 0} {$k < $chain_count} {incr k} {
         $gate setPlacementStatus PLACED
       }
       set previous [output_net $gate Y]
+
+      # Drive the port from a buffer that repair keeps: the flow's port
+      # buffering skips an output that case analysis holds constant.
+      set buffer [odb::dbInst_create $block [$db findMaster $::env(SCAN_OUT_BUFFER)] "scan_out_buffer_$k"]
+      [$buffer findITerm A] connect $previous
+      $buffer setLocation {*}[$gate getLocation]
+      $buffer setPlacementStatus PLACED
+      set previous [output_net $buffer Y]
+      $buffer setDoNotTouch 1
     }
     $out_port connect $previous
   }
