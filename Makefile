@@ -177,10 +177,11 @@ $(LANE)/equivalence_final/passed: $(LANE)/final.gds $(LANE)/synth.v
 	$(call equivalence_check,$(LANE)/equivalence_final,chroma_lane,$(LANE_RTL),$(LANE)/equivalence_final/final_noscan.v,$(CELL_LIBS) $(MACRO_LIBS),clk_core,scan_en:0 scan_mode:0,scan_out,$(LANE)/stages,rst_core_n:0,32)
 	touch $@
 
-# Views of the placed partition for the top: abstract, and timing at each
-# corner in a session of its own, so that no corner's delays reach another's
-# view.  The constraints lose their driver line, which would otherwise enter
-# every arc through the clock port.
+# Views of the partition for the top: abstract, and timing at each corner in
+# a session of its own, so that no corner's delays reach another's view.  The
+# constraints lose their driver line, which would otherwise enter every arc
+# through the clock port, and their case analysis, so that the view holds the
+# scan arcs that the top's shift mode times.
 corner_libs = $(foreach vt,LVT SLVT,\
                 $(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
                 $(KIT_LIBS)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -199,7 +200,7 @@ lane-views: $(LANE_VIEW_LEF) $(LANE_VIEW_LIBS)
 
 $(LANE_VIEW_SDC): $(LANE_SDC)
 	@mkdir -p $(dir $@)
-	sed '/^set_driving_cell/d' $< > $@
+	sed -e '/^set_driving_cell/d' -e '/^set_case_analysis/d' $< > $@
 
 # The views come from the routed lane, or with LANE_VIEW_FROM=placed from
 # the placed one on estimated wires, as CI times the top before routing.

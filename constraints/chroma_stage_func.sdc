@@ -23,6 +23,10 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
+# Hold the partitions' scan outputs low, as each partition does outside test mode. Their timing views keep the scan
+# arcs for the shift mode and cannot see the gate inside.
+set_case_analysis 0 [get_pins u_lane*/scan_out*]
+
 # Drive the inputs from a kit buffer
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 

@@ -334,8 +334,9 @@ proc is_buffer {inst} {
   return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
 }
 
-# Follow a net through buffers to the next element of a chain: a scan input,
-# a lockup latch or a scan output port.
+# Follow a net through buffers, and the gate that holds a scan output low
+# outside test mode, to the next element of a chain: a scan input, a lockup
+# latch or a scan output port.
 proc chain_sinks {net} {
   set found {}
   foreach bterm [$net getBTerms] {
@@ -354,7 +355,7 @@ proc chain_sinks {net} {
       lappend found [list flop $inst]
     } elseif {[string match DLL* $master] && $pin eq "D"} {
       lappend found [list latch $inst]
-    } elseif {[is_buffer $inst]} {
+    } elseif {[is_buffer $inst] || ([string match scan_out_gate_* [$inst getName]] && $pin eq "A")} {
       set out [[$inst getFirstOutput] getNet]
       if {$out ne "NULL"} {
         lappend found {*}[chain_sinks $out]

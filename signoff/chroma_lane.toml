@@ -96,8 +96,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 # Register names
 [[retimed]]
-registers = ["u_cclm_unit.result*"]
-reason = "synthesis names each bit of this register array by both array indices, where the RTL reader folds the inner index into the bit number, so no bit pairs by name; the equivalence check of the routed netlist (make lane-equivalence-final) proves them"
+registers = ["u_cclm_unit.*", "u_fetch_pipe.fetch_rsp_data*"]
+reason = "synthesis names each bit of the CCLM unit's register arrays by both array indices, where the RTL reader folds the inner index into the bit number, so their bits and the response bits that take them pair with nothing by name; the equivalence check of the routed netlist (make lane-equivalence-final) proves the partition equal to its RTL"
 
 [[allow]]
 what = "latch"

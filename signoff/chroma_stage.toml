@@ -66,12 +66,6 @@ modes = ["func", "mbist"]
 reason = "each reset port enters its own two-flop synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_reg_n"]
-modes = ["shift"]
-reason = "test mode passes both reset ports around their synchronizers, straight to their domains"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_target.access_request"]
 reason = "register request into the core domain"
@@ -94,9 +88,14 @@ reason = "held stable by the four-phase handshake while the synchronized request
 # Scan
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_lane0/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the top's own segment of each chain then feeds the first partition's scan input, which the RTL joins to the port"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock tree and at the end of the top's segment of each chain"
 
 # Faults
 [[fault]]

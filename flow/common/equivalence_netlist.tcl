@@ -44,6 +44,7 @@ while {$changed} {
       continue
     }
     if {[drives_nothing $inst]} {
+      $inst setDoNotTouch 0
       odb::dbInst_destroy $inst
       incr dropped
       set changed 1

@@ -140,6 +140,13 @@ foreach inst [$block getInsts] {
   incr flop_count
 }
 set domain_names [lsort [dict keys $domains]]
+
+# End each chain on the tree that the next partition's chain hangs on, so that
+# no scan path leaves the level on another clock.
+if {[info exists ::env(SCAN_LAST_DOMAIN)] && [lsearch -exact $domain_names $::env(SCAN_LAST_DOMAIN)] >= 0} {
+  set index [lsearch -exact $domain_names $::env(SCAN_LAST_DOMAIN)]
+  set domain_names [concat [lreplace $domain_names $index $index] [list $::env(SCAN_LAST_DOMAIN)]]
+}
 foreach root $domain_names {
   puts "Scan stitch: [llength [dict get $domains $root]] flops on the clock tree of $root"
 }
@@ -152,12 +159,19 @@ foreach root $domain_names {
 
 # Keep the first stage of a synchronizer away from the end of a segment,
 # where it would drive a lockup latch or a port.
-set sync_pattern $::env(SCAN_SYNC_FIRST)
+proc is_sync_first {name} {
+  foreach pattern $::env(SCAN_SYNC_FIRST) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
 foreach root $domain_names {
   set fixed {}
   foreach segment [dict get $segments $root] {
     set last [expr {[llength $segment] - 1}]
-    for {set i $last} {$i > 0 && [string match $sync_pattern [[lindex $segment $i] getName]]} {incr i -1} {
+    for {set i $last} {$i > 0 && [is_sync_first [[lindex $segment $i] getName]]} {incr i -1} {
       set segment [lreplace $segment [expr {$i - 1}] $i [lindex $segment $i] [lindex $segment [expr {$i - 1}]]]
     }
     lappend fixed $segment
