@@ -514,6 +514,39 @@ stage-ir: $(STAGE)/placed.def $(LANE)/report/ir.log
 	  $(PNR) flow/common/ir_drop.tcl > $(STAGE)/report/ir.log 2>&1 || { tail -20 $(STAGE)/report/ir.log; exit 1; }
 	@grep -E "^== IR|Worstcase IR|Percentage drop" $(STAGE)/report/ir.log
 
+# Static IR drop of the top with each partition's current on its M6 supply
+# pins, at the power of the partitions' own sign-off runs, where the sign-off
+# command draws each partition at one node.  By default the current is shared
+# as the partition's own sign-off IR run feeds its pins, which crowds it more
+# than the real grid would; IR_SPREAD_MODE=spread spreads it evenly.
+TOPIR          := $(BUILD)/topir
+IR_SPREAD_MODE ?= mapped
+IR_SPREAD_ARGS  = $(STAGE_FINAL) --tech-lef $(KIT)/lef/asap7_tech_1x_201209.lef --partition-lef $(LANE_VIEW_LEF) \
+                  --partition-power $(SIGNOFF_OUT)/chroma_lane/report.json \
+                  --partition-ir $(SIGNOFF_OUT)/chroma_lane/ir \
+                  --top-power $(SIGNOFF_OUT)/chroma_stage/power/instances.tsv \
+                  $(if $(wildcard $(SIGNOFF_OUT)/chroma_stage/ir/VDD.voltage.csv),--signoff-ir $(SIGNOFF_OUT)/chroma_stage/ir)
+
+.PHONY: stage-ir-spread stage-ir-spread-fault
+
+stage-ir-spread: $(STAGE_FINAL)
+	@mkdir -p $(TOPIR)
+	python3 scripts/top_ir_spread.py $(IR_SPREAD_ARGS) --mode $(IR_SPREAD_MODE) --json $(TOPIR)/$(IR_SPREAD_MODE).json \
+	  | tee $(TOPIR)/$(IR_SPREAD_MODE).log; exit $${PIPESTATUS[0]}
+
+# Ten times the current must fail, and so must the single node per partition
+# that sign-off draws
+stage-ir-spread-fault: $(STAGE_FINAL)
+	@mkdir -p $(TOPIR)
+	@for run in "current:--plant current" "centre:--mode centre"; do \
+	  name=$${run%%:*}; options=$${run#*:}; log=$(TOPIR)/$$name.log; \
+	  if python3 scripts/top_ir_spread.py $(IR_SPREAD_ARGS) $$options --json $(TOPIR)/$$name.json > $$log 2>&1; then \
+	    echo "stage-ir-spread passed the $$name run"; exit 1; fi; \
+	  grep "^FAIL: VDD drop" $$log && grep "^FAIL: VSS drop" $$log \
+	    || { tail -5 $$log; echo "stage-ir-spread missed the $$name fault"; exit 1; }; \
+	done
+	@echo "stage-ir-spread failed on every planted fault, as it must"
+
 # ---------------------------------------------------------------------------
 # Gate-level simulation: every scan chain shifted, and the control outputs
 # after reset in four states
@@ -732,14 +765,17 @@ clock-report-fault: $(FLAT_ESTIMATES)
 # ---------------------------------------------------------------------------
 # Full sign-off: both levels rebuilt to GDS, the sign-off command on each,
 # one at a time for memory, then the project's own checks of the targets
-# that it does not measure.  Every step runs; the table at the end names
-# the ones that failed, and the target fails if any did.
+# that it does not measure.  The IR sum takes the top's drop from the own
+# solver, since the sign-off command draws each partition at one node.
+# Every step runs; the table at the end names the ones that failed, and the
+# target fails if any did.
 
 SIGNOFF_THREADS ?= 4
 SIGNOFF_OUT     := $(BUILD)/signoff
 SIGNOFF_SPEFS    = FLAT_LANE_SPEF_SS=$(LANE_RESULTS)/6_final.spef FLAT_LANE_SPEF_FF=$(LANE_RESULTS)/6_final.spef \
-                   FLAT_STAGE_SPEF_SS=$(STAGE_RESULTS)/6_final.spef FLAT_STAGE_SPEF_FF=$(STAGE_RESULTS)/6_final.spef
-SIGNOFF_CHECKS   = check-layout-lane check-layout-stage check-vt-final check-ir-sum \
+                   FLAT_STAGE_SPEF_SS=$(STAGE_RESULTS)/6_final.spef FLAT_STAGE_SPEF_FF=$(STAGE_RESULTS)/6_final.spef \
+                   LANE_IR_REPORT=$(SIGNOFF_OUT)/chroma_lane/report.json STAGE_IR_REPORT=$(TOPIR)/$(IR_SPREAD_MODE).json
+SIGNOFF_CHECKS   = check-layout-lane check-layout-stage check-vt-final stage-ir-spread check-ir-sum \
                    lane-scan-shift stage-scan-shift four-state stage-four-state flat-timing clock-report
 
 .PHONY: signoff

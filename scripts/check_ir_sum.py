@@ -51,6 +51,29 @@ def read_signoff(path):
     return drops
 
 
+def read_spread(path):
+    """Per-rail drops of the top from the project's own solver, which spreads each partition's current."""
+    with open(path) as stream:
+        report = json.load(stream)
+    rails = report.get("rails")
+    if not rails:
+        raise Unreadable(f"{path} gives no rail")
+    drops = {}
+    for rail in rails:
+        if "rail" not in rail or "worst_drop_pct" not in rail:
+            raise Unreadable(f"unparsed rail in {path}: {rail!r}")
+        drops[rail["rail"]] = float(rail["worst_drop_pct"])
+    return drops
+
+
+def read_report(path):
+    if not path.endswith(".json"):
+        return read_flow_log(path)
+    with open(path) as stream:
+        kind = "spread" if "rails" in json.load(stream) else "signoff"
+    return read_spread(path) if kind == "spread" else read_signoff(path)
+
+
 def read_flow_log(path):
     drops = {}
     net = None
@@ -76,7 +99,7 @@ def read_level(level, given, layout):
     for path in paths:
         if not os.path.isfile(path):
             continue
-        drops = read_signoff(path) if path.endswith(".json") else read_flow_log(path)
+        drops = read_report(path)
         if drops is None:
             print(f"  {path} has no ir check")
             if explicit:
@@ -127,7 +150,7 @@ def plant(level, source, folder):
 def main():
     parser = argparse.ArgumentParser(description="Sum the static IR drop of the lane and the top on each rail")
     parser.add_argument("--lane", help="sign-off report.json, its --out folder, or the flow's ir.log")
-    parser.add_argument("--stage", help="the same for the top")
+    parser.add_argument("--stage", help="the same for the top, or the JSON of the top's own spread solver")
     parser.add_argument("--lane-layout", help="the lane layout that the report must be newer than")
     parser.add_argument("--stage-layout", help="the top layout that the report must be newer than")
     parser.add_argument("--plant", metavar="FOLDER", help="write copies of both reports with the top's VDD drop over its limit, and stop")

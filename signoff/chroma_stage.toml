@@ -81,6 +81,12 @@ from = ["u_reset_ctrl.core_reset"]
 reason = "core-in-reset flag to the register side"
 
 [[crossing]]
+scheme = "other"
+from = ["scan_lockup_*_end"]
+to = ["u_lane0.scan_in"]
+reason = "scan path from the end of the top's register-clock segment into the first partition's chain: it shifts only in test mode, where the tester drives both clocks in phase and the lockup latch holds the bit for half a cycle; in the functional modes the partition's first scan flop takes its D input"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_reg_target.access_write", "u_reg_target.access_addr", "u_reg_target.access_wdata", "u_reg_file.access_rdata"]
 reason = "held stable by the four-phase handshake while the synchronized request or acknowledge that loads it is high"

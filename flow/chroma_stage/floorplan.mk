@@ -24,8 +24,10 @@ export TAPCELL_TCL         = $(COMMON_FLOW)/tapcell.tcl
 # their end, for the port buffers.
 export ROW_MIN_WIDTH       = 3
 
-# Power grid
+# Power grid.  M7 and M8 at half the first pitch: with each partition's
+# current shared as its own pins draw it, M7 carried three quarters of the
+# top's drop to the register files' corner (run stage-route-5).
 export PDN_TCL          = $(STAGE_FLOW)/pdn.tcl
-export STAGE_M7_PITCH   = 10.8
-export STAGE_M8_PITCH   = 21.6
+export STAGE_M7_PITCH   = 5.4
+export STAGE_M8_PITCH   = 10.8
 export STAGE_M9_PITCH   = 21.6

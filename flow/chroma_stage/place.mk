@@ -16,12 +16,12 @@ export STAGE_LANE_RESET     = rst_core_n
 # Scan: the top's own flops form the head of each chain, which then runs
 # through the lanes as the RTL joins them.  The first stage of each lane's
 # reset pipeline takes the raw reset in test mode, and the crossing check
-# takes it for a synchronizer's first stage, so no chain may end on it.
+# takes it for a synchronizer's first stage, so no chain may end on it.  The
+# database escapes the brackets of the names, hence the two patterns.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 export SCAN_CHAINS      = 8
 export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
 export SCAN_END_LOCKUP  = 1
 export SCAN_BAND        = 2.16
-export SCAN_SYNC_FIRST  = *stage1* *lane_pipe\[*\]\[0\]*
-export SCAN_LAST_DOMAIN = clk_core
+export SCAN_SYNC_FIRST  = *stage1* *lane_pipe*\[0?\]$$* *lane_pipe*\[0\]$$*
 export SCAN_JOIN_INST   = u_lane0

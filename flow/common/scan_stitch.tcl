@@ -141,16 +141,6 @@ foreach inst [$block getInsts] {
 }
 set domain_names [lsort [dict keys $domains]]
 
-# End each chain on the tree that the next partition's chain hangs on, so that
-# no scan path leaves the level on another clock.
-if {[info exists ::env(SCAN_LAST_DOMAIN)] && [lsearch -exact $domain_names $::env(SCAN_LAST_DOMAIN)] >= 0} {
-  set index [lsearch -exact $domain_names $::env(SCAN_LAST_DOMAIN)]
-  set domain_names [concat [lreplace $domain_names $index $index] [list $::env(SCAN_LAST_DOMAIN)]]
-}
-foreach root $domain_names {
-  puts "Scan stitch: [llength [dict get $domains $root]] flops on the clock tree of $root"
-}
-
 # Cut each domain into one segment per chain
 set segments [dict create]
 foreach root $domain_names {
@@ -158,9 +148,10 @@ foreach root $domain_names {
 }
 
 # Keep the first stage of a synchronizer away from the end of a segment,
-# where it would drive a lockup latch or a port.
+# where it would drive a lockup latch or a port: move the last other flop of
+# the segment to its end.
 proc is_sync_first {name} {
-  foreach pattern $::env(SCAN_SYNC_FIRST) {
+  foreach pattern [regexp -all -inline {\S+} $::env(SCAN_SYNC_FIRST)] {
     if {[string match $pattern $name]} {
       return 1
     }
@@ -171,8 +162,13 @@ foreach root $domain_names {
   set fixed {}
   foreach segment [dict get $segments $root] {
     set last [expr {[llength $segment] - 1}]
-    for {set i $last} {$i > 0 && [is_sync_first [[lindex $segment $i] getName]]} {incr i -1} {
-      set segment [lreplace $segment [expr {$i - 1}] $i [lindex $segment $i] [lindex $segment [expr {$i - 1}]]]
+    set other $last
+    while {$other >= 0 && [is_sync_first [[lindex $segment $other] getName]]} {
+      incr other -1
+    }
+    if {$other >= 0 && $other < $last} {
+      set flop [lindex $segment $other]
+      set segment [concat [lreplace $segment $other $other] [list $flop]]
     }
     lappend fixed $segment
   }
