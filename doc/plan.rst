@@ -244,7 +244,7 @@ The outline follows from 54% starting utilization with flops counted at scan siz
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at the commit that declares it in the README. Its synthesis gives 38,620 cells for ``chroma_lane``
+The RTL is frozen as it stands since commit 0011e69, as the README declares. Its synthesis gives 38,620 cells for ``chroma_lane``
 (13,597 registers, 13,617 um2 with the macros; the sign-off command counts 38,436) and 1,288 cells for the top's own
 logic (328 registers). The outline stands as derived above: a partition core of 235.0 x 116.6 um in a die of
 237.2 x 118.8 um, and a top die of 249.3 x 779.8 um. After the freeze an RTL change needs a reason from a report, a
@@ -278,15 +278,25 @@ Power and IR drop
 The static IR-drop limit of 3% per rail is shared out as 1.0% inside a partition and 2.0% at the top, because the drops
 of the two levels add. For analysis each macro is taken at full load as 3 mW (256x64), 2 mW (256x32) and 0.8 mW
 (32x46), which gives ``5 x 3 + 10 x 2 + 2 x 0.8 = 36.6`` mW of macro power per lane and 220 mW for the block. These
-macro figures are estimates.
+macro figures are estimates. The sign-off command adds them to what the macros' Liberty gives, so a register file
+draws about 6.5 mW in the partition's sign-off power, and a lane about 116 mW in all.
+
+The partition feeds its cells and macros from M6 straps at 5.4 um, with M5 straps at 2.7 um over the SRAMs and at
+0.81 um over the two register files, whose supply would otherwise pass through two straps each. The top's grid has M7
+straps at 5.4 um, which join the partitions' M6 straps wherever they cross, and M8 and M9 at 10.8 and 21.6 um; the
+top is fed over its M9 straps. The sign-off command draws each partition's whole current at one node at its centre,
+which puts 170 mA through the few segments there. The top's drop is therefore judged by the project's own solver
+(``make stage-ir-spread``), which shares each partition's current over its M6 pins as the partition's own sign-off
+run feeds them, and adds it to the partition's drop in ``make check-ir-sum``.
 
 Scan and test
 -------------
 
 Full scan with synchronous resets throughout, since the ASAP7 scan flop has no asynchronous reset. Clock gates are ICG
 cells whose test enable is ``scan_en``. Each partition has eight chains, balanced within 10%, stitched by location after
-the first placement. The top joins them: top chain ``k`` runs from ``scan_in[k]`` through the top's own segment and chain
-``k`` of lanes 0 to 5 in ring order to ``scan_out[k]``. A lockup latch stands where a chain changes clock tree.
+the first placement. The top joins them: top chain ``k`` runs from ``scan_in[k]`` through chain ``k`` of lanes 0 to 5 in ring
+order, as the RTL joins them, and then the top's own segment to ``scan_out[k]``, which is held low outside test mode
+like the lanes' scan outputs. A lockup latch stands where a chain changes clock tree.
 ``scan_mode`` holds the synchronizers and reset paths in a testable state.
 
 Each partition's ``scan_out`` is held low outside test mode by an AND with ``scan_mode`` behind the chain's last

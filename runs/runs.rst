@@ -16,7 +16,34 @@ lane-place-2                0eb3ffd    global placement,    +5.7      0.0       
                                        detailed placement                                     above 100%
 stage-place-1               cfc61b8    detailed placement   -205.7    -2,595     +16.9 (est)  none            n/a    18,308 top cells
 stage-place-2               40b0c35    detailed placement   -252.3    -5,723     +16.9 (est)  none            n/a    lanes as views at SS
+lane-route-1                6249dee    GDS, full sign-off   +27.0     0          n/a          none            0      16,389 with macros
+                                       (FAIL: rtl, ir,
+                                       electrical, record)
+lane-route-2                14c3a80    GDS                  +20.9     0          n/a          none            0      16,370 with macros
+lane-route-3                14c3a80    GDS, sign-off        +18.7     0          n/a          none            0      16,391 with macros
+                                       stopped after 20
+lane-route-4                39f10a1    GDS, SIGNOFF PASS    +20.9     0          +8.0 (FF)    none            0      16,384 with macros,
+                                       (sign-off slack)                                                              54,849 cells
+stage-route-1               6249dee    GDS                  -18.7     -6,662     n/a          none            0      lanes as views
+stage-route-2               6249dee    GDS                  -12.2     -1,709     -293 shift   none            0      lanes as views
+stage-route-3               14c3a80    GDS                  -17.9     -1,560     +0.65 (FF)   none            0      lanes as views
+stage-route-4               14c3a80    GDS                  -6.3      -72.6      n/a          none            0      lanes as views
+stage-route-5               b3d3e33    GDS, full sign-off   0.0       0.0        +9.7 (FF)    none            0      919 top cells
+                                       (FAIL: 7 checks)
+stage-route-6               b3d3e33    GDS                  -11.7     -811       n/a          none            0      lanes as views
+stage-route-7               39f10a1    GDS, full sign-off   0.0       0          +10.0 (FF)   none            0      913 top cells,
+                                       (FAIL: ir, equiv,                                                             232,844 in all
+                                       rtl), sign-off
+stage-route-8               39f10a1    GDS, sign-off        -10.9     -1,168     -8.5 shift   none            0      lanes as views
+                                       subsets
+stage-route-9               39f10a1    GDS, sign-off        0.0       0          -8.5 shift   none            0      lanes as views
+                                       slack (sign-off)
 ==========================  =========  ===================  ========  =========  ===========  ==============  =====  ====================
 
-Records: lane placement (Lane placement at the real clock), top placement (Top placement), testbench and mutants
-(Testbench and mutant runs).
+Routed runs give the flow's own final slack after its extraction unless the sign-off command is named; DRC is the
+router's count. The runs after lane-route-1 used scripts that were committed with or just after the named commit; stage-route-8
+and 9 used the scripts of the commit that follows 39f10a1.
+
+Records: lane placement (Lane placement at the real clock), top placement (Top placement), lane routing (Lane clock
+tree, routing and sign-off), top routing (Top clock tree, routing and sign-off), testbench and mutants (Testbench and
+mutant runs).

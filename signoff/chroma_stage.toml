@@ -81,12 +81,6 @@ from = ["u_reset_ctrl.core_reset"]
 reason = "core-in-reset flag to the register side"
 
 [[crossing]]
-scheme = "other"
-from = ["scan_lockup_*_end"]
-to = ["u_lane0.scan_in"]
-reason = "scan path from the end of the top's register-clock segment into the first partition's chain: it shifts only in test mode, where the tester drives both clocks in phase and the lockup latch holds the bit for half a cycle; in the functional modes the partition's first scan flop takes its D input"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_reg_target.access_write", "u_reg_target.access_addr", "u_reg_target.access_wdata", "u_reg_file.access_rdata"]
 reason = "held stable by the four-phase handshake while the synchronized request or acknowledge that loads it is high"
@@ -94,14 +88,14 @@ reason = "held stable by the four-phase handshake while the synchronized request
 # Scan
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_lane0/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement; the top's own segment of each chain then feeds the first partition's scan input, which the RTL joins to the port"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the top's own segment of each chain then follows the last partition's scan output, which the RTL joins to the port"
 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain changes clock tree and at the end of the top's segment of each chain"
+reason = "lockup latches where a scan chain changes clock tree and at the end of each chain"
 
 # Faults
 [[fault]]

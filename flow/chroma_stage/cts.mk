@@ -12,6 +12,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(COMMON_FLOW)/cts_attach.tcl
 export KEEP_CLOCK_TREE        = 1
 export LEVEL_SDC              = $(STAGE_SDC)
+export LEVEL_SHIFT_SDC        = $(PROJECT_ROOT)/constraints/chroma_stage_shift.sdc
 
 # Delay the top's registers where the partitions' inner clock stays later by
 # more than this
@@ -19,7 +20,8 @@ export BLOCK_CLOCK_VIEW      = $(LANE_VIEW_LIB)
 export BLOCK_CLOCK_TOLERANCE = 10
 
 # Repair margins: setup at the top read 20 ps worse after extraction than at
-# global route
+# global route, and hold at a partition's input pin up to 10 ps worse in
+# sign-off than in the flow (run stage-route-8)
 export SETUP_SLACK_MARGIN  = 15
-export HOLD_SLACK_MARGIN   = 10
+export HOLD_SLACK_MARGIN   = 15
 export HOLD_BUFFER_PERCENT = 40

@@ -13,8 +13,8 @@ export STAGE_PORT_BUFFER    = BUFx4_ASAP7_75t_L
 export GPL_TIMING_DRIVEN    = 1
 export STAGE_LANE_RESET     = rst_core_n
 
-# Scan: the top's own flops form the head of each chain, which then runs
-# through the lanes as the RTL joins them.  The first stage of each lane's
+# Scan: each chain runs through the lanes as the RTL joins them, and the
+# top's own flops form its tail, held low outside test mode at the port.  The first stage of each lane's
 # reset pipeline takes the raw reset in test mode, and the crossing check
 # takes it for a synchronizer's first stage, so no chain may end on it.  The
 # database escapes the brackets of the names, hence the two patterns.
@@ -24,4 +24,7 @@ export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
 export SCAN_END_LOCKUP  = 1
 export SCAN_BAND        = 2.16
 export SCAN_SYNC_FIRST  = *stage1* *lane_pipe*\[0?\]$$* *lane_pipe*\[0\]$$*
-export SCAN_JOIN_INST   = u_lane0
+export SCAN_TAIL_INST   = u_lane5
+export SCAN_OUT_GATE    = AND2x2_ASAP7_75t_L
+export SCAN_OUT_BUFFER  = BUFx4_ASAP7_75t_L
+export SCAN_MODE_PORT   = scan_mode

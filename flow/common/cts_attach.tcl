@@ -240,6 +240,17 @@ source $::env(LEVEL_SDC)
 estimate_parasitics -placement
 report_clock_arrivals "before repair"
 repair_timing_helper -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+
+# Repair hold in the shift mode too, where the test bypass takes the reset
+# ports straight to the reset pipelines, then go back to the functional
+# constraints for the later steps.
+if {[info exists ::env(LEVEL_SHIFT_SDC)] && $::env(LEVEL_SHIFT_SDC) ne ""} {
+  source $::env(LEVEL_SHIFT_SDC)
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  source $::env(LEVEL_SDC)
+  estimate_parasitics -placement
+}
 report_clock_arrivals "after repair"
 detailed_placement
 check_placement -verbose

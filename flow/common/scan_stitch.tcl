@@ -180,6 +180,24 @@ set lengths {}
 set latches 0
 for {set k 0} {$k < $chain_count} {incr k} {
   set previous [port_net "$::env(SCAN_IN_PORT)\[$k\]"]
+  if {[info exists ::env(SCAN_TAIL_INST)] && $::env(SCAN_TAIL_INST) ne ""} {
+    # At the top the chain runs through the partitions as the RTL joins
+    # them, from the scan input port, and the top's own segment follows the
+    # last partition ahead of the scan output port.
+    set tail [$block findInst $::env(SCAN_TAIL_INST)]
+    set tail_pin [expr {$tail eq "NULL" ? "NULL" : [$tail findITerm "$::env(SCAN_OUT_PORT)\[$k\]"]}]
+    if {$tail_pin eq "NULL" || [$tail_pin getNet] eq "NULL"} {
+      utl::error FLW 924 "Scan stitch: no driven pin $::env(SCAN_TAIL_INST)/$::env(SCAN_OUT_PORT)\[$k\]"
+    }
+    set previous [$tail_pin getNet]
+    set out_port [$block findBTerm "$::env(SCAN_OUT_PORT)\[$k\]"]
+    if {$out_port ne "NULL" && [$out_port getNet] eq $previous} {
+      $out_port disconnect
+      # Rename the net, which kept the port's name and would read as a
+      # second driver of the port.
+      $previous rename "scan_tail_$k"
+    }
+  }
   set length 0
   set index 0
   set last_flop ""
@@ -214,52 +232,38 @@ for {set k 0} {$k < $chain_count} {incr k} {
     set previous [output_net $latch Q]
     incr latches
   }
-  if {[info exists ::env(SCAN_JOIN_INST)] && $::env(SCAN_JOIN_INST) ne ""} {
-    # At the top the chain goes on into the first partition, which the RTL
-    # already joins to the others and to the scan output.
-    set join [$block findInst $::env(SCAN_JOIN_INST)]
-    set join_pin [expr {$join eq "NULL" ? "NULL" : [$join findITerm "$::env(SCAN_IN_PORT)\[$k\]"]}]
-    if {$join_pin eq "NULL"} {
-      utl::error FLW 923 "Scan stitch: no pin $::env(SCAN_JOIN_INST)/$::env(SCAN_IN_PORT)\[$k\]"
-    }
-    if {[$join_pin getNet] ne "NULL"} {
-      $join_pin disconnect
-    }
-    $join_pin connect $previous
-  } else {
-    set out_port [$block findBTerm "$::env(SCAN_OUT_PORT)\[$k\]"]
-    if {$out_port eq "NULL"} {
-      utl::error FLW 921 "Scan stitch: no port $::env(SCAN_OUT_PORT)\[$k\]"
-    }
-    set old_net [$out_port getNet]
-    if {$old_net ne "NULL"} {
-      $out_port disconnect
-      remove_lone_tie $old_net
-    }
-    if {[info exists ::env(SCAN_OUT_GATE)] && $::env(SCAN_OUT_GATE) ne ""} {
-      # Hold the scan output low outside test mode, as the RTL does: the
-      # chain's last stage has no reset, and in the functional modes the
-      # output then carries neither an unknown nor a path to time.
-      set gate [odb::dbInst_create $block [$db findMaster $::env(SCAN_OUT_GATE)] "scan_out_gate_$k"]
-      [$gate findITerm A] connect $previous
-      [$gate findITerm B] connect [port_net $::env(SCAN_MODE_PORT)]
-      if {$last_flop ne ""} {
-        $gate setLocation {*}[$last_flop getLocation]
-        $gate setPlacementStatus PLACED
-      }
-      set previous [output_net $gate Y]
-
-      # Drive the port from a buffer that repair keeps: the flow's port
-      # buffering skips an output that case analysis holds constant.
-      set buffer [odb::dbInst_create $block [$db findMaster $::env(SCAN_OUT_BUFFER)] "scan_out_buffer_$k"]
-      [$buffer findITerm A] connect $previous
-      $buffer setLocation {*}[$gate getLocation]
-      $buffer setPlacementStatus PLACED
-      set previous [output_net $buffer Y]
-      $buffer setDoNotTouch 1
-    }
-    $out_port connect $previous
+  set out_port [$block findBTerm "$::env(SCAN_OUT_PORT)\[$k\]"]
+  if {$out_port eq "NULL"} {
+    utl::error FLW 921 "Scan stitch: no port $::env(SCAN_OUT_PORT)\[$k\]"
   }
+  set old_net [$out_port getNet]
+  if {$old_net ne "NULL"} {
+    $out_port disconnect
+    remove_lone_tie $old_net
+  }
+  if {[info exists ::env(SCAN_OUT_GATE)] && $::env(SCAN_OUT_GATE) ne ""} {
+    # Hold the scan output low outside test mode, as the RTL does: the
+    # chain's last stage has no reset, and in the functional modes the
+    # output then carries neither an unknown nor a path to time.
+    set gate [odb::dbInst_create $block [$db findMaster $::env(SCAN_OUT_GATE)] "scan_out_gate_$k"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [port_net $::env(SCAN_MODE_PORT)]
+    if {$last_flop ne ""} {
+      $gate setLocation {*}[$last_flop getLocation]
+      $gate setPlacementStatus PLACED
+    }
+    set previous [output_net $gate Y]
+
+    # Drive the port from a buffer that repair keeps: the flow's port
+    # buffering skips an output that case analysis holds constant.
+    set buffer [odb::dbInst_create $block [$db findMaster $::env(SCAN_OUT_BUFFER)] "scan_out_buffer_$k"]
+    [$buffer findITerm A] connect $previous
+    $buffer setLocation {*}[$gate getLocation]
+    $buffer setPlacementStatus PLACED
+    set previous [output_net $buffer Y]
+    $buffer setDoNotTouch 1
+  }
+  $out_port connect $previous
   lappend lengths $length
 }
 

@@ -1,0 +1,36 @@
+name,figure,value
+chroma_lane,bench_ctu_luma_cycles,512
+chroma_lane,bench_cycles,13287
+chroma_lane,bench_fetch_cycles_per_response,1
+chroma_lane,bench_fetch_latency_cycles,6
+chroma_lane,bench_mbist_cycles,2708
+chroma_lane,cell_area_um2,9088.24
+chroma_lane,core_area_um2,27411.3
+chroma_lane,die_area_um2,28175.6
+chroma_lane,excepted_endpoints,0
+chroma_lane,exceptions,4
+chroma_lane,hold_slack_ns,0.007997
+chroma_lane,period_ns,0.84175
+chroma_lane,power_mw,115.928
+chroma_lane,setup_slack_ns,0.020855
+chroma_lane,synth_cells,38603
+chroma_lane,timed_endpoints,86021
+chroma_lane,wire_length_um,405182
+chroma_stage,bench_ctu_luma_cycles,512
+chroma_stage,bench_cycles,13287
+chroma_stage,bench_fetch_cycles_per_response,1
+chroma_stage,bench_fetch_latency_cycles,6
+chroma_stage,bench_mbist_cycles,2708
+chroma_stage,cell_area_um2,912.854
+chroma_stage,core_area_um2,193256
+chroma_stage,die_area_um2,194366
+chroma_stage,excepted_endpoints,730
+chroma_stage,exceptions,15
+chroma_stage,hold_slack_ns,0.010014
+chroma_stage,max_delays_ns,7.57575
+chroma_stage,period_ns,0.84175
+chroma_stage,power_mw,697.993
+chroma_stage,setup_slack_ns,0
+chroma_stage,synth_cells,1282
+chroma_stage,timed_endpoints,14955
+chroma_stage,wire_length_um,153532

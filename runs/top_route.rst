@@ -1,0 +1,97 @@
+Top clock tree, routing and sign-off
+====================================
+
+The top was taken from placement to GDS with ``make stage-final`` against the routed lane's views, one corner a
+session, and judged with ``signoff run signoff/chroma_stage.toml --only slack,electrical,clocks`` between runs. The
+placement runs before these ended at -252.3 ps on the ring, reset and scan hops (Top placement).
+
+Clock balance
+-------------
+
+The tree builder reads the lane's insertion delay from its view, but timing repair after the tree then sized its
+cells down and moved them. A report of the clock arrival before and after repair in the same session showed the
+partitions' pins moved by up to 75 ps while the top's registers moved by 28:
+
+::
+
+  Clock arrival before repair: u_lane1/clk_core 254.1 ps
+  Clock arrival after repair:  u_lane1/clk_core 327.6 ps
+
+Skipping cell moves did not help; marking the tree's cells as not to be touched and firmly placed did. Even so the
+tree left the partitions' inner registers 30 to 60 ps after the top's own, so after the tree the flow now adds a
+buffer stage behind each leaf of the top's registers until the lag is under 10 ps. In the last run that took two rounds.
+
+Placement of the top's logic
+----------------------------
+
+With the tree balanced, the worst path was inside the MBIST controller (-255 ps): placed by wire length alone, its
+address counter spread to the return pins of the second slot, 130 um below the north strip. Timing-driven placement,
+off at the top since stage-place-1, now keeps it together; with the partitions' routed views and repair after the
+tree, the ring hops no longer suffer from it. The next worst path ran from the last stage of a lane's reset pipeline
+through 20 buffers to the lane's reset pin: the inverter between the stage and the pin was free, and the placer pulled
+it toward the stage's scan neighbour in the north strip. The reset pipeline now holds the inverters and buffers beside
+the stage or pin that they drive (-219 ps to -21 ps).
+
+Scan outputs and shift mode
+---------------------------
+
+In the functional modes the top's ``scan_out`` ports missed their 25% budget by 135 ps: each lane chain ends on a
+falling-edge lockup latch behind the lane's 262 ps of insertion, and the hop to the north edge crosses a partition.
+The lane now holds each ``scan_out`` low outside test mode, as the RTL does, which also removed an unknown value on
+these outputs after reset in the four-state run of the top's netlist. In shift mode the functional crossings between
+``clk_reg`` and ``clk_core`` and the reset inputs of the synchronizers failed hold by up to 293 ps. While ``scan_en``
+is high every flop loads its SI pin, so the shift constraints drop the hold check on those D pins only; the scan hops
+between the clocks keep theirs behind lockup latches.
+
+Full sign-off (stage-route-5 to 7)
+----------------------------------
+
+The first full run of the top (stage-route-5) passed slack, clocks, electrical, LVS and DRC (47 minutes of the run),
+and failed seven checks. The lockup latches were not listed; the timing views, written with scan held off, had no
+scan arcs, which left the top's scan outputs and the partitions' scan inputs unconstrained and made the scan hops
+look asynchronous; the top's chain fed the first partition from a latch on the register clock; a chain ended on the
+first stage of a lane's reset pipeline, which the reset enters in test mode; the first partition's rewired scan inputs
+were not listed as inserted; and the drop check failed at 6.6%. The views now keep the scan arcs and the top holds the
+partitions' scan outputs low outside test mode, the latch's hop into the first partition is listed as a crossing of
+the scan path, and the first stages of the reset pipelines are kept off the segments' ends. That needed two runs
+(stage-route-6 and 7): the database escapes the brackets in the stages' names, so the first pattern matched none,
+and three such stages ending one segment defeated a swap of neighbours, which a move of the segment's last other
+flop to its end replaced.
+
+The sign-off command draws each partition's whole current at one node at its centre. The project's own solver
+(``make stage-ir-spread``) reproduces that figure within 2% in its single-node mode; with each partition's current
+shared over its M6 pins as the partition's own run feeds them, the grid of stage-route-5 read 4.1%, three quarters
+of it in M7 over the register files' corner. Halving the M7 and M8 pitches brought it to 1.4% (stage-route-7).
+
+Results
+-------
+
+=============  ========  ==========  =====  =========================================================
+run            WNS (ps)  TNS (ps)    DRC    sign-off (``--only slack``, with clocks and electrical where named)
+=============  ========  ==========  =====  =========================================================
+stage-route-1  -18.7     -6,662      0      setup -0.3 ps at 1 endpoint, hold in shift -293 ps at 91
+stage-route-2  -12.2     -1,709      0      setup -2.6 ps at 1 endpoint; shift hold, clocks, sdc pass
+stage-route-3  -17.9     -1,560      0      slack 54 of 54 items pass (setup 0.0, hold +0.65 ps)
+stage-route-4  -6.3      -72.6       0      slack, clocks, electrical pass
+stage-route-5  0.0       0.0         0      full run: 23 passed, FAIL in 7 checks
+stage-route-6  -11.7     -811        0      crossings fail on a reset pipeline's first stage
+stage-route-7  0.0       0.0         0      full run: 27 passed, FAIL ir (tool), equiv and rtl (entry)
+stage-route-8  -10.9     -1,168      0      equiv, rtl, crossings, structure, clocks pass; shift hold
+stage-route-9  n/a       n/a         0      slack: only shift hold -8.5 ps at 1 endpoint
+=============  ========  ==========  =====  =========================================================
+
+The chains of stage-route-7 ran from the scan input through the top's segment into the first partition, where the RTL
+joins the port to it, so the equivalence and RTL checks saw eight partition inputs differ; listing those pins as
+inserted ports is not allowed, and stopped both checks. From stage-route-8 on, each chain runs through the six
+partitions as the RTL joins them and ends on the top's own segment, held low outside test mode at the port, and the
+hop into the first partition no longer needs a crossing entry. Stage-route-8 also repairs hold in the shift mode after
+the tree; its hold margin of 20 ps cost flat setup, and stage-route-9 uses 15. On stage-route-9 ``make flat-timing``
+with the flow's SPEF misses setup by 8.8 ps at 191 fetch response outputs, against -0.0 ps (met) on stage-route-7.
+
+WNS and TNS are the flow's final report after its own extraction, which reads up to 20 ps worse than the sign-off
+command's. Runs stage-route-1 and 2 used the lane of lane-route-1 (run 2 with a setup margin of 15 ps at the top and
+the shift exceptions), stage-route-3 the lane of lane-route-2, stage-route-4 that of lane-route-3 and stage-route-5
+that of lane-route-4. The balance rounds quoted above are those of stage-route-5.
+
+Flat timing on stage-route-2 (``make flat-timing`` with both levels' SPEF) gave -14.2 ps at 50 fetch response
+outputs at SS, with hold clean at FF; the fetch allowance of lane-route-2 followed from it.
