@@ -297,7 +297,7 @@ $(STAGE)/placed.def: $(STAGE_RESULTS)/3_place.odb
 	cp $@ $(STAGE_RESULTS)/3_place.def
 	tclsh scripts/check_vt_mix.tcl $(STAGE)/placed.v $(SLVT_LIMIT)
 
-STAGE_CTS_FILES   = flow/chroma_stage/cts.mk flow/common/cts_detach.tcl flow/common/cts_attach.tcl
+STAGE_CTS_FILES   = flow/chroma_stage/cts.mk flow/chroma_stage/post_cts.tcl flow/common/cts_detach.tcl flow/common/cts_attach.tcl
 STAGE_ROUTE_FILES = flow/chroma_stage/route.mk flow/common/upper_layer_rc.tcl
 
 .PHONY: stage-cts stage-route stage-final
@@ -327,9 +327,48 @@ $(STAGE_RESULTS)/5_route.odb: $(STAGE)/route.hash | $(STAGE_RESULTS)/4_cts.odb
 
 stage-final: $(STAGE)/final.gds
 
-$(STAGE)/final.gds: $(STAGE_RESULTS)/5_route.odb $(LANE)/final.gds
+# The hold ECO: for each mode, one session at the slow corner lists the pins
+# short of setup; then for each mode one at the fast corner buffers the pins
+# short of hold, each on the last one's result, between the fill step (a copy, since the top
+# has no metal fill) and the final report.  A pin short of setup in any mode
+# gets a buffer only where its hold slack is negative.
+STAGE_ECO_FILES  = flow/common/eco_hold.tcl
+STAGE_ECO_MODES := func mbist shift
+STAGE_ECO_MARGIN ?= 8
+STAGE_ECO_GUARD  ?= 80
+STAGE_ECO_GUARD_MARGIN ?= 6
+STAGE_ECO_BUFFER := BUFx2_ASAP7_75t_L
+STAGE_ECO_SMALL_BUFFER := BUFx2_ASAP7_75t_L
+# $(1) mode, $(2) corner
+stage_eco = ECO_LIBS="$(call corner_libs,$(2)) $(MACRO_LIBS) $(PROJECT_ROOT)/$(LANE)/chroma_lane_$(2).lib" \
+  ECO_DB=$(STAGE_RESULTS)/6_1_fill.odb ECO_SDC=constraints/chroma_stage_$(1).sdc \
+  ECO_OUT=$(STAGE_RESULTS)/6_1_eco_$(1).odb ECO_REPORT=$(STAGE)/eco/$(1)_$(2).txt \
+  ECO_MARGIN=$(STAGE_ECO_MARGIN) ECO_BUFFER=$(STAGE_ECO_BUFFER) ECO_MAX_CELLS=4 \
+  ECO_SETUP_GUARD=$(STAGE_ECO_GUARD) ECO_GUARD_MARGIN=$(STAGE_ECO_GUARD_MARGIN) ECO_SMALL_BUFFER=$(STAGE_ECO_SMALL_BUFFER) \
+  ECO_SETUP_LIST=$(STAGE)/eco/$(1)_setup_short.txt \
+  ECO_SETUP_SCAN=$(if $(filter SS,$(2)),1,0) \
+  ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M4-M7 ECO_LAYER_ADJUSTMENT=0.3
+
+$(STAGE)/eco.hash: $(STAGE)/route.hash FORCE
+	$(call content_hash,$@,$(STAGE)/route.hash $(STAGE_ECO_FILES),$(STAGE_ECO_MODES) $(STAGE_ECO_MARGIN) $(STAGE_ECO_GUARD) $(STAGE_ECO_GUARD_MARGIN) $(STAGE_ECO_BUFFER) $(STAGE_ECO_SMALL_BUFFER))
+
+$(STAGE)/final.gds: $(STAGE)/eco.hash $(LANE)/final.gds | $(STAGE_RESULTS)/5_route.odb
 	@echo "Final layout of chroma_stage"
-	$(STAGE_ORFS) do-finish do-gds
+	$(STAGE_ORFS) do-6_1_fill do-6_1_fill.sdc
+	@mkdir -p $(STAGE)/eco
+	@$(foreach mode,$(STAGE_ECO_MODES),\
+	$(call stage_eco,$(mode),SS) $(PNR) flow/common/eco_hold.tcl > $(STAGE)/eco/$(mode)_SS.log 2>&1 \
+	  || { tail -20 $(STAGE)/eco/$(mode)_SS.log; exit 1; }; \
+	grep "^eco: .*register pins" $(STAGE)/eco/$(mode)_SS.txt; )
+	@sort -u $(foreach mode,$(STAGE_ECO_MODES),$(STAGE)/eco/$(mode)_setup_short.txt) > $(STAGE)/eco/setup_short.txt
+	@$(foreach mode,$(STAGE_ECO_MODES),\
+	echo "Hold ECO of chroma_stage in $(mode)"; \
+	$(call stage_eco,$(mode),FF) ECO_SETUP_LIST=$(STAGE)/eco/setup_short.txt \
+	  $(PNR) flow/common/eco_hold.tcl > $(STAGE)/eco/$(mode)_FF.log 2>&1 \
+	  || { tail -20 $(STAGE)/eco/$(mode)_FF.log; exit 1; }; \
+	grep "^eco: .*register pins" $(STAGE)/eco/$(mode)_FF.txt; \
+	cp $(STAGE_RESULTS)/6_1_eco_$(mode).odb $(STAGE_RESULTS)/6_1_fill.odb; )
+	$(STAGE_ORFS) do-6_final.sdc do-6_report elapsed do-gds
 	cp $(STAGE_RESULTS)/6_final.def $(STAGE)/final.def
 	cp $(STAGE_RESULTS)/6_final.v $(STAGE)/final.v
 	cp $(STAGE_RESULTS)/6_final.gds $@
@@ -765,15 +804,21 @@ clock-report-fault: $(FLAT_ESTIMATES)
 # ---------------------------------------------------------------------------
 # Full sign-off: both levels rebuilt to GDS, the sign-off command on each,
 # one at a time for memory, then the project's own checks of the targets
-# that it does not measure.  The IR sum takes the top's drop from the own
+# that it does not measure.  Flat timing and the clock report read the
+# netlists and the parasitics of each corner (maximum RC at SS, minimum at
+# FF) that the sign-off command extracted.  The IR sum takes the top's drop from the own
 # solver, since the sign-off command draws each partition at one node.
 # Every step runs; the table at the end names the ones that failed, and the
 # target fails if any did.
 
 SIGNOFF_THREADS ?= 4
 SIGNOFF_OUT     := $(BUILD)/signoff
-SIGNOFF_SPEFS    = FLAT_LANE_SPEF_SS=$(LANE_RESULTS)/6_final.spef FLAT_LANE_SPEF_FF=$(LANE_RESULTS)/6_final.spef \
-                   FLAT_STAGE_SPEF_SS=$(STAGE_RESULTS)/6_final.spef FLAT_STAGE_SPEF_FF=$(STAGE_RESULTS)/6_final.spef \
+SIGNOFF_SPEFS    = FLAT_LANE_SPEF_SS=$(SIGNOFF_OUT)/chroma_lane/parasitics/SS.spef \
+                   FLAT_LANE_SPEF_FF=$(SIGNOFF_OUT)/chroma_lane/parasitics/FF.spef \
+                   FLAT_STAGE_SPEF_SS=$(SIGNOFF_OUT)/chroma_stage/parasitics/SS.spef \
+                   FLAT_STAGE_SPEF_FF=$(SIGNOFF_OUT)/chroma_stage/parasitics/FF.spef \
+                   FLAT_LANE_NETLIST=$(SIGNOFF_OUT)/chroma_lane/layout/final.v \
+                   FLAT_STAGE_NETLIST=$(SIGNOFF_OUT)/chroma_stage/layout/final.v \
                    LANE_IR_REPORT=$(SIGNOFF_OUT)/chroma_lane/report.json STAGE_IR_REPORT=$(TOPIR)/$(IR_SPREAD_MODE).json
 SIGNOFF_CHECKS   = check-layout-lane check-layout-stage check-vt-final stage-ir-spread check-ir-sum \
                    lane-scan-shift stage-scan-shift four-state stage-four-state flat-timing clock-report
