@@ -38,8 +38,15 @@ stage-route-8               39f10a1    GDS, sign-off        -10.9     -1,168    
                                        subsets
 stage-route-9               39f10a1    GDS, sign-off        0.0       0          -8.5 shift   none            0      lanes as views
                                        slack (sign-off)
+lane-route-5                next       GDS, SIGNOFF PASS    +21.0     0          +8.0 (FF)    none            0      54,849 cells, same
+                                       (sign-off)                                                                    as lane-route-4
+stage-route-10 to 16        next       GDS, sign-off        see       n/a        +1.8 to      none            0      hold ECO trials
+                                       slack, flat timing   record               +6.1 (FF)                           (Top routing)
+stage-route-17              next       GDS, sign-off        0.0       0          +2.1 (FF)    none            0      flat timing met
+                                       slack (met), flat                                                             in every mode
 ==========================  =========  ===================  ========  =========  ===========  ==============  =====  ====================
 
+Rows whose commit reads next ran on the scripts of the commit that adds the hold ECO, which lands them.
 Routed runs give the flow's own final slack after its extraction unless the sign-off command is named; DRC is the
 router's count. The runs after lane-route-1 used scripts that were committed with or just after the named commit; stage-route-8
 and 9 used the scripts of the commit that follows 39f10a1.

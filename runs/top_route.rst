@@ -95,3 +95,37 @@ that of lane-route-4. The balance rounds quoted above are those of stage-route-5
 
 Flat timing on stage-route-2 (``make flat-timing`` with both levels' SPEF) gave -14.2 ps at 50 fetch response
 outputs at SS, with hold clean at FF; the fetch allowance of lane-route-2 followed from it.
+
+Hold ECO on the routed top (stage-route-10 to 17)
+-------------------------------------------------
+
+Stage-route-10 to 17 were rebuilt this session from a clean build folder: the lane from synthesis (lane-route-5, the
+same figures as lane-route-4: SIGNOFF PASS, 28 checks, 54,849 cells), then the top, at 6 threads. Hold is now closed
+by a scripted ECO on the routed top (``flow/common/eco_hold.tcl``, run by ``make stage-final`` between the fill copy
+and the final report): for each mode a session at SS lists the partition and register pins short of setup, then for
+each mode a session at FF with the partitions' FF views and extracted wires buffers every register or partition pin
+under its hold margin, legalizes the new cells among the locked layout and routes the touched nets again.
+
+* stage-route-10: the ECO mended the shift-mode miss at ``u_reset_ctrl.lane_pipe[0][0]`` (-14.9 ps by the ECO's
+  reading, three buffers, +12.3 ps). The flow's final report then read -3.8 ns: re-reading the functional
+  constraints after the shift-mode repair left the shift mode's reset input budgets in place.
+* stage-route-11: ``flow/chroma_stage/post_cts.tcl`` takes those budgets back. Sign-off slack (``--only slack``)
+  met in every mode, hold +1.8 ps; flat timing with the sign-off command's parasitics missed setup by 19.6 ps at 267
+  fetch response outputs, each behind two hold buffers that the router's repair at global route had added.
+* stage-route-12: a flow hold margin of 5 ps still padded those outputs (flat -22.2 ps at 96 endpoints). The
+  router's repair pads every narrowly met endpoint unless its hold margin is under zero.
+* stage-route-13: flow hold margin -0.1 ps, ECO margin 8 ps: sign-off hold +4.6 ps, output setup +42.7 ps; flat
+  setup -1.3 ps at one partition input, whose ECO buffer drives the partition's input wire (38.8 ps at SS).
+* stage-route-14 to 16: ECO buffers at the pin they drive (no change, -2.1 ps); pins with under 45 ps, then 80 ps of
+  setup at SS in any mode guarded, buffered only where hold fails: flat timing met, but sign-off hold missed by
+  2.3 ps at 13 partition inputs, since the ECO's extraction reads hold about 4 ps better than the sign-off command.
+* stage-route-17: a guarded pin under 6 ps of hold is mended first by setting its port buffer from BUFx4 to BUFx2
+  (28 pins), then by a buffer. Sign-off slack met in every mode at SS, TT and FF (hold +2.1 ps, output setup +42.7 ps);
+  ``make flat-timing`` on the sign-off command's netlists and parasitics met in every mode and corner (setup no
+  violation, hold +4.4 ps at FF).
+
+Flat timing and the clock report now read the sign-off command's netlists and its parasitics of each corner
+(maximum RC at SS, minimum at FF) in ``make signoff``, in place of the flow's single extraction.
+
+The full ``signoff run`` of stage-route-17 was started but had not ended when this record was written; its result,
+and the command's drop check at the top, which the pending rows list as a tool fault, are open.
