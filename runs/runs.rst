@@ -53,4 +53,4 @@ and 9 used the scripts of the commit that follows 39f10a1.
 
 Records: lane placement (Lane placement at the real clock), top placement (Top placement), lane routing (Lane clock
 tree, routing and sign-off), top routing (Top clock tree, routing and sign-off), testbench and mutants (Testbench and
-mutant runs).
+mutant runs), this session's sign-off output (Sign-off excerpts, this session).
