@@ -42,8 +42,8 @@ lane-route-5                next       GDS, SIGNOFF PASS    +21.0     0         
                                        (sign-off)                                                                    as lane-route-4
 stage-route-10 to 16        next       GDS, sign-off        see       n/a        +1.8 to      none            0      hold ECO trials
                                        slack, flat timing   record               +6.1 (FF)                           (Top routing)
-stage-route-17              next       GDS, sign-off        0.0       0          +2.1 (FF)    none            0      flat timing met
-                                       slack (met), flat                                                             in every mode
+stage-route-17              next       GDS, full sign-off   0.0       0          +2.1 (FF)    none            0      flat timing met
+                                       (OPEN: ir, tool)                                                              in every mode
 ==========================  =========  ===================  ========  =========  ===========  ==============  =====  ====================
 
 Rows whose commit reads next ran on the scripts of the commit that adds the hold ECO, which lands them.

@@ -85,4 +85,46 @@ removed. All 54 timing items pass. These are the setup and hold items at SS and 
   pass  hold/shift/FF: 0.002091 ns (at least 0), fetch_req_y[9] to u_lane1/fetch_req_y[3]
   pass  output_hold/shift/FF: 0.049508 ns (at least 0), u_reg_target.reg_rdata[22]$_DFFE_PP_/QN to reg_rdata[22]
 
-The full run of the top on stage-route-17 had not ended when this excerpt was written.
+Top, run stage-route-17, full run
+---------------------------------
+
+``signoff run signoff/chroma_stage.toml --record`` (about 96 minutes beside the CI run; lines cut at 160 characters):
+
+::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  size         2 of 2 items passed, 54 s
+  PASS  structure    7 of 7 items passed, 55 s
+  PASS  placement    4 of 4 items passed, 56 s
+  PASS  design       14 of 14 items passed, 90 s
+  PASS  crossings    9 of 9 items passed, 92 s
+  PASS  parasitics   3 of 3 items passed, 133 s
+  PASS  slack        54 of 54 items passed, 135 s
+  PASS  electrical   19 of 19 items passed, 135 s
+  PASS  corners      14 of 14 items passed, 136 s
+  PASS  grid         7 of 7 items passed, 210 s
+  PASS  rtl          6 of 6 items passed, 216 s
+  PASS  macros       7 of 7 items passed, 254 s
+  PASS  equiv        6 of 6 items passed, 317 s
+  PASS  clocks       24 of 24 items passed, 806 s
+  PASS  routing      6 of 6 items passed, 843 s
+  PASS  exceptions   3 of 3 items passed, 843 s
+  PASS  power        4 of 4 items passed, 850 s
+  PASS  constrained  26 of 26 items passed, 858 s
+  PASS  bench        16 of 16 items passed, 864 s
+  PASS  coverage     3 of 3 items passed, 902 s
+  PASS  sdc          30 of 30 items passed, 907 s
+  PASS  gatesim      24 of 24 items passed, 934 s
+          fail drop/VDD: 3.808 % (at most 2), 26.7 mV at u_lane3 (124.584, 67.107) [open: tool: the top's drop check draws each partition's whole current (about 1
+          fail drop/VSS: 3.8049 % (at most 2), 26.6 mV at u_lane2 (124.584, 192.069) [open: tool: the same single-node model; 3.80% (26.6 mV at u_lane2, run stage
+  PASS  lvs          7 of 7 items passed, 1424 s
+  PASS  mutants      2 of 2 items passed, 1845 s
+  PASS  drc          3 of 3 items passed, 5126 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  faults       2 of 2 items passed, 728 s
+  N/A   record       18 figures were written to runs/signoff.csv, not compared
+  SIGNOFF OPEN chroma_stage (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, record

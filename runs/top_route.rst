@@ -127,5 +127,6 @@ under its hold margin, legalizes the new cells among the locked layout and route
 Flat timing and the clock report now read the sign-off command's netlists and its parasitics of each corner
 (maximum RC at SS, minimum at FF) in ``make signoff``, in place of the flow's single extraction.
 
-The full ``signoff run`` of stage-route-17 was started but had not ended when this record was written; its result,
-and the command's drop check at the top, which the pending rows list as a tool fault, are open.
+The full ``signoff run`` of stage-route-17 gives SIGNOFF OPEN: 29 checks pass and only ir is open, on the pending
+rows that list the command's single-node drop model as a tool fault (3.81% and 3.80% with version 1.6d). Its output
+stands in runs/signoff_excerpt.rst.
