@@ -18,7 +18,7 @@ fakeregfile_32x46 = 0.8
 [[timing.clock]]
 name = "clk_core"
 modes = ["func", "mbist"]
-period_ns = 0.8418
+period_ns = 0.84175
 uncertainty_ns = [0.008, 0.025]
 
 [[timing.clock]]
@@ -38,3 +38,8 @@ max = 1.0
 [[goal]]
 figure = "bench_fetch_latency_cycles"
 max = 9
+
+# Outline at RTL freeze, from 54% starting utilization: a die of 237.2 x 118.8 um
+[[goal]]
+figure = "die_area_um2"
+max = 28180

@@ -13,7 +13,7 @@ top_supply_layer = "M9"
 [[timing.clock]]
 name = "clk_core"
 modes = ["func", "mbist"]
-period_ns = 0.8418
+period_ns = 0.84175
 uncertainty_ns = [0.008, 0.025]
 
 [[timing.clock]]
@@ -67,3 +67,8 @@ max = 9
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 25000
+
+# Outline at RTL freeze, from 54% starting utilization in the partitions: a die of 249.3 x 779.8 um
+[[goal]]
+figure = "die_area_um2"
+max = 194405
