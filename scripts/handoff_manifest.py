@@ -142,7 +142,8 @@ def main():
               "error or warning while reading, no source command, no variable and no expression, and the same worst "
               "slack and total negative slack as the source constraints (worst over SS, TT and FF, in ps). The top is "
               "timed here with the partition's Liberty in place of its netlist, so its figures are not the sign-off "
-              "command's slack.", ""]
+              "command's slack. A session at a single corner may choose another reference pin, so its port slack can differ "
+              "slightly.", ""]
     rows = []
     for name, text in sorted(results.items()):
         found = re.search(r"setup WNS (\S+) TNS (\S+) hold WNS (\S+) TNS (\S+)", text)
@@ -151,20 +152,18 @@ def main():
 
     warnings = []
     for log in sorted(Path(args.work).glob("views_*.log")):
-        current = None
+        blocks = []
         for line in log.read_text(errors="replace").splitlines():
             found = WARNING.search(line)
             if found:
-                current = found.group(0)
-            elif current and line.startswith("  "):
-                current += " " + line.strip()
-                continue
-            if current and current not in warnings:
-                warnings.append(current)
-            if not found:
-                current = None
-        if current and current not in warnings:
-            warnings.append(current)
+                blocks.append(found.group(0))
+            elif blocks and blocks[-1] is not None and line.startswith("  "):
+                blocks[-1] += " " + line.strip()
+            else:
+                blocks.append(None)
+        for block in blocks:
+            if block and block not in warnings:
+                warnings.append(block)
     lines += ["Notes on the top's views", "------------------------", ""]
     lines += ["The top's LEF and Liberty were written one corner per session from its routed database, as the "
               "partition's are. Those sessions warned as follows:", ""]
