@@ -854,3 +854,4 @@ pictures: $(LANE)/final.def $(STAGE)/final.def
 	  openroad -exit -no_init -threads $(THREADS) flow/common/picture.tcl > $(LANE)/picture_small.log 2>&1
 	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=500 PICTURE_LEFS="$(STAGE_LEFS)" PICTURE_DEF=$(STAGE)/final.def PICTURE_PNG=runs/chroma_stage_routed.png \
 	  openroad -exit -no_init -threads $(THREADS) flow/common/picture.tcl > $(STAGE)/picture_small.log 2>&1
+include scripts/maps.mk
