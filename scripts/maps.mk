@@ -18,7 +18,7 @@ partition_pins = python3 scripts/partition_pins.py --lane-lef $(LANE_VIEW_LEF) -
   --stage-netlist $(MAPS_STAGE_NETLIST) --stage-def $(MAPS_STAGE_DEF) --cell-lefs $(MAPS_CELL_LEFS) \
   --lane-sdc $(1) --stage-sdc constraints/chroma_stage_func.sdc --out $(2)
 
-.PHONY: doc-maps
+.PHONY: doc-maps doc-maps-fault
 
 # The layouts are read where they stand and never rebuilt from here, so the
 # target has no prerequisites and the generators stop on a missing input.
@@ -30,3 +30,31 @@ doc-maps:
 	$(call partition_pins,$(MAPS_LANE_SDCS),$(MAPS)/partition_pins.rst)
 	cp $(MAPS)/test_map.rst doc/test_map.rst
 	cp $(MAPS)/partition_pins.rst doc/partition_pins.rst
+
+# Plant one fault for each generator input that a layout change can break,
+# and require each run to stop without writing its table: the first SRAM
+# macro taken out of the partition netlist, the scan input of the first scan
+# flop of the top left open, and the fetch budgets taken out of the
+# partition's constraints.
+MAPS_FAULT := $(MAPS)/fault
+
+# $(1) fault, $(2) command, $(3) expected message
+define maps_fault
+	@rm -f $(MAPS_FAULT)/$(1).rst
+	@echo "Map generator with the $(1) fault"
+	@if $(2) > $(MAPS_FAULT)/$(1).log 2>&1; then echo "the generator passed the $(1) fault"; exit 1; fi
+	@test ! -e $(MAPS_FAULT)/$(1).rst || { echo "the generator wrote a table despite the $(1) fault"; exit 1; }
+	@grep -E "^FAIL: $(3)" $(MAPS_FAULT)/$(1).log || { tail -3 $(MAPS_FAULT)/$(1).log; \
+	  echo "the generator failed on the $(1) fault, but not for its reason"; exit 1; }
+endef
+
+doc-maps-fault:
+	@rm -rf $(MAPS_FAULT) && mkdir -p $(MAPS_FAULT)
+	awk '!done && /^ fake(ram|regfile)/ {skip = 1} skip {if (/;$$/) {skip = 0; done = 1}; next} {print}' \
+	  $(MAPS_LANE_NETLIST) > $(MAPS_FAULT)/lane_macro.v
+	sed '0,/\.SI([^)]*)/s//.SI()/' $(MAPS_STAGE_NETLIST) > $(MAPS_FAULT)/stage_cut.v
+	sed '/^set fetch_budget/,/^budget_outputs.*fetch_budget/d' constraints/chroma_lane_func.sdc > $(MAPS_FAULT)/lane_func.sdc
+	$(call maps_fault,macro,$(call test_map,$(MAPS_STAGE_NETLIST),$(MAPS_FAULT)/lane_macro.v,$(MAPS_FAULT)/macro.rst),.*macro)
+	$(call maps_fault,chain,$(call test_map,$(MAPS_FAULT)/stage_cut.v,$(MAPS_LANE_NETLIST),$(MAPS_FAULT)/chain.rst),chain .* cut)
+	$(call maps_fault,budget,$(call partition_pins,func=$(MAPS_FAULT)/lane_func.sdc,$(MAPS_FAULT)/budget.rst),fetch_.* has no budget)
+	@echo "the map generators failed on every planted fault, as they must"
