@@ -856,3 +856,4 @@ pictures: $(LANE)/final.def $(STAGE)/final.def
 	  openroad -exit -no_init -threads $(THREADS) flow/common/picture.tcl > $(STAGE)/picture_small.log 2>&1
 
 include flow/handoff.mk
+include scripts/maps.mk
