@@ -23,6 +23,13 @@ export SCAN_CHAINS      = 8
 export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
 export SCAN_END_LOCKUP  = 1
 export SCAN_BAND        = 2.16
+
+# Run each of the top's segments from the south up, so that it ends in the
+# north strip beside the next clock tree's flops.  Its lockup latch then
+# sits there too: a segment that ended on a reset pipeline stage at the south
+# end fed a latch in the north strip, and that path borrowed across the stack
+# in the functional modes (run stage-route-17).
+export SCAN_FIRST_ROW   = south
 export SCAN_SYNC_FIRST  = *stage1* *lane_pipe*\[0?\]$$* *lane_pipe*\[0\]$$*
 export SCAN_TAIL_INST   = u_lane5
 export SCAN_OUT_GATE    = AND2x2_ASAP7_75t_L

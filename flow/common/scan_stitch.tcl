@@ -77,9 +77,11 @@ proc remove_lone_tie {net} {
 }
 
 # Split flops into strips of equal count from west to east, each ordered as a
-# serpentine from north to south, so that chains run from the north edge to
-# the south edge in short hops.
+# serpentine from the first row to the last, so that chains cross the block
+# in short hops.  The rows run from north to south unless SCAN_FIRST_ROW is
+# south.
 proc strips {flops count band} {
+  set from_south [expr {[info exists ::env(SCAN_FIRST_ROW)] && $::env(SCAN_FIRST_ROW) eq "south"}]
   set placed {}
   foreach inst $flops {
     lassign [center $inst] x y
@@ -91,13 +93,13 @@ proc strips {flops count band} {
   for {set k 0} {$k < $count} {incr k} {
     set first [expr {($k * $total) / $count}]
     set last [expr {(($k + 1) * $total) / $count - 1}]
-    set strip [lsort -integer -decreasing -index 2 [lrange $placed $first $last]]
+    set strip [lsort -integer {*}[expr {$from_south ? "-increasing" : "-decreasing"}] -index 2 [lrange $placed $first $last]]
     set ordered {}
     set row {}
     set row_top {}
     set direction 0
     foreach item $strip {
-      if {$row_top ne "" && $row_top - [lindex $item 2] > $band} {
+      if {$row_top ne "" && abs($row_top - [lindex $item 2]) > $band} {
         lappend ordered {*}[lsort -integer {*}[expr {$direction ? "-decreasing" : ""}] -index 1 $row]
         set direction [expr {!$direction}]
         set row {}
