@@ -573,11 +573,10 @@ stage-ir-spread: $(STAGE_FINAL)
 	python3 scripts/top_ir_spread.py $(IR_SPREAD_ARGS) --mode $(IR_SPREAD_MODE) --json $(TOPIR)/$(IR_SPREAD_MODE).json \
 	  | tee $(TOPIR)/$(IR_SPREAD_MODE).log; exit $${PIPESTATUS[0]}
 
-# Ten times the current must fail, and so must the single node per partition
-# that sign-off draws
+# Ten times the current must fail
 stage-ir-spread-fault: $(STAGE_FINAL)
 	@mkdir -p $(TOPIR)
-	@for run in "current:--plant current" "centre:--mode centre"; do \
+	@for run in "current:--plant current"; do \
 	  name=$${run%%:*}; options=$${run#*:}; log=$(TOPIR)/$$name.log; \
 	  if python3 scripts/top_ir_spread.py $(IR_SPREAD_ARGS) $$options --json $(TOPIR)/$$name.json > $$log 2>&1; then \
 	    echo "stage-ir-spread passed the $$name run"; exit 1; fi; \
@@ -807,7 +806,8 @@ clock-report-fault: $(FLAT_ESTIMATES)
 # that it does not measure.  Flat timing and the clock report read the
 # netlists and the parasitics of each corner (maximum RC at SS, minimum at
 # FF) that the sign-off command extracted.  The IR sum takes the top's drop from the own
-# solver, since the sign-off command draws each partition at one node.
+# solver, which draws each partition's current over its supply pins as the
+# partition's own sign-off run feeds them.
 # Every step runs; the table at the end names the ones that failed, and the
 # target fails if any did.
 

@@ -29,5 +29,11 @@ export ROW_MIN_WIDTH       = 3
 # top's drop to the register files' corner (run stage-route-5).
 export PDN_TCL          = $(STAGE_FLOW)/pdn.tcl
 export STAGE_M7_PITCH   = 5.4
-export STAGE_M8_PITCH   = 10.8
-export STAGE_M9_PITCH   = 21.6
+# M8 at 5.4 um (1.2 um straps) brings a strap of each rail to every
+# partition pin, so that M7 carries the current a few microns only, and M9 at
+# 19.8 um puts a VDD and VSS pair over the partitions' middle line and its
+# outer straps within 5 um of the die's edges.  With M8 at 10.8 um the drop
+# check's model read 2.09% (2_4_floorplan_pdn of run stage-route-18, the own
+# solver's centre mode), and 1.60% at 5.4 um.
+export STAGE_M8_PITCH   = 5.4
+export STAGE_M9_PITCH   = 19.8
