@@ -30,5 +30,6 @@ verdict is PARTIAL, because CI runs only some checks.
   PASS  sdc          30 of 30 items passed, 66 s
 
 The other steps are the project's own: lane placement (57 s), the placed checks, equivalence of the placed netlist
-(eqcheck, exit 0, 20 s), the floorplan and scan check, the layout targets of the placed lane with their planted
+by the equivalence checker (exit 0 in 20 s, its line in Tool log excerpts, Equivalence of the placed lane in CI), the
+floorplan and scan check, the layout targets of the placed lane with their planted
 faults, and the scan shift and four-state simulations with theirs (15 s).

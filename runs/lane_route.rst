@@ -45,8 +45,9 @@ The fixes that followed:
 * The two register files drew their supply through two M5 straps each. Their macro grid now has straps at 0.81 um;
   the sign-off command's drop check then passed on lane-route-3.
 * ``u_cclm_unit.result`` is a register array whose bits synthesis names by both indices, so the register check pairs
-  none of them, and the ``sticky`` flags that they feed differ. The routed netlist was proved equal to the RTL by
-  ``make lane-equivalence-final`` (eqcheck: EQUIVALENT, exit 0), and the array is listed under ``[[retimed]]``.
+  none of them, and the ``sticky`` flags that they feed differ. The equivalence checker proved the routed netlist
+  equal to the RTL with ``make lane-equivalence-final`` (exit 0, its line in Tool log excerpts, Equivalence of the
+  routed lane), and the array is listed under ``[[retimed]]``.
 * The run table had no row for the lane: ``make signoff`` records its runs.
 
 Fetch budget (lane-route-2)
