@@ -14,12 +14,18 @@ interface). This plan gives the structure, the derived sizes and margins, the fl
 Levels
 ------
 
-=========  =================  =============================================================  ==============
-level      module             contents                                                       planned cells
-=========  =================  =============================================================  ==============
-partition  ``chroma_lane``    one lane, 17 SRAM macros                                       24,000
-top        ``chroma_stage``   six lanes, register target, MBIST controller, resets, ring     10,000
-=========  =================  =============================================================  ==============
+=========  =================  ===================================================  ===========  ==========
+level      module             contents                                             cells        estimate
+=========  =================  ===================================================  ===========  ==========
+partition  ``chroma_lane``    one lane, 17 SRAM macros                             38,620       24,000
+top        ``chroma_stage``   six lanes, register target, MBIST controller,        1,288        10,000
+                              resets, ring
+=========  =================  ===================================================  ===========  ==========
+
+Cells are those of the synthesis at RTL freeze, with 13,597 registers in the lane and 328 in the top's own logic,
+which leaves out the six lanes. The estimates are those of the statement of work. The lane
+exceeds its estimate mainly through storage that the estimate did not count (the corner store, the dsY column slots
+and the ring's rows, see Floorplan).
 
 Partition units
 ---------------
@@ -234,9 +240,9 @@ level                  cells             notes
 =====================  ================  ==============================================
 
 The lane is larger than the statement's estimate of 24,000 cells, mainly because of the corner store (about 1,800
-flops), the three dsY column slots (1,920), the ring's rows (2,560) and the CCLM side pipeline. ``DS_WIDTH`` is 8. It is
-the setting nearest 24,000 cells (4 saves only about 170 cells), and it is the only one that meets the ingest rate:
-with 4 a CTU's luma takes 1,023 cycles against the limit of 599.
+flops), the three dsY column slots (1,920), the ring's rows (2,560) and the CCLM side pipeline. ``DS_WIDTH`` is kept at 8,
+because 4 misses the ingest limit (a CTU's luma takes 1,023 cycles against 599) and barely moves the size: the frozen
+RTL with ``DS_WIDTH`` 4 synthesizes to 38,432 cells against 38,620 (run lane-synth-ds4).
 
 The outline follows from 54% starting utilization with flops counted at scan size: 27,379 um2, a core of
 235.0 x 116.6 um and a die of 237.2 x 118.8 um.

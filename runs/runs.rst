@@ -44,7 +44,12 @@ stage-route-10 to 16        next       GDS, sign-off        see       n/a       
                                        slack, flat timing   record               +6.1 (FF)                           (Top routing)
 stage-route-17              next       GDS, full sign-off   0.0       0          +2.1 (FF)    none            0      flat timing met
                                        (OPEN: ir, tool)                                                              in every mode
+lane-synth-ds4              bc12a63    synthesis with       -8 (est)  n/a        n/a          n/a             n/a    13,571 (38,432 cells)
+                                       ``DS_WIDTH`` 4
 ==========================  =========  ===================  ========  =========  ===========  ==============  =====  ====================
+
+Run lane-synth-ds4 synthesized a copy of the frozen RTL with ``DS_WIDTH`` set to 4, only to size that setting. It
+gives 38,432 cells and 13,501 registers, against 38,620 and 13,597 at ``DS_WIDTH`` 8.
 
 Rows whose commit reads next ran on the scripts of the commit that adds the hold ECO, which lands them.
 Routed runs give the flow's own final slack after its extraction unless the sign-off command is named; DRC is the
