@@ -130,3 +130,35 @@ Flat timing and the clock report now read the sign-off command's netlists and it
 The full ``signoff run`` of stage-route-17 gives SIGNOFF OPEN: 29 checks pass and only ir is open, on the pending
 rows that list the command's single-node drop model as a tool fault (3.81% and 3.80% with version 1.6d). Its output
 stands in runs/signoff_excerpt.rst.
+
+Clock report and drop of stage-route-17
+---------------------------------------
+
+``make clock-report`` was run on the sign-off command's netlists and parasitics of lane-route-5 and stage-route-17
+(maximum RC at SS, minimum at FF), once for ``clk_core`` and once with ``CLOCK_NAME=clk_reg``. Arrivals are in ps
+from the clock port, mean offsets from the mean of the top's own flops:
+
+::
+
+  clock: group                 pins  earliest      mean    latest   spread   mean off  worst off  outside
+  clock: chroma_stage           242     384.1     416.1     462.1     22.3        0.0       17.4        0
+  clock: u_lane1              13597     399.0     437.6     478.8     15.9       21.5       30.2       15
+  clock: FAIL 15 flops of u_lane1 lie over 30 ps from the reference, the worst 30.2 ps at u_lane1/u_fetch_pipe.fetch_rsp_data[31]$_DFF_P_/CLK
+  clock: u_lane5              13597     376.6     413.9     453.6     15.9       -2.2       -9.5        0
+  clock: chroma_stage clock report at SS: FAIL
+
+=====================  ================  ================  =======================  ===================
+clock and corner       top's own mean    lanes' means      lane offsets             spread, top's own
+=====================  ================  ================  =======================  ===================
+``clk_core``, SS       416.1             413.9 to 437.6    -2.2 to +21.5            22.3
+``clk_core``, FF       256.5             253.4 to 277.4    -3.2 to +20.9            20.0
+``clk_reg``, SS        75.3              none              none                     2.0 (86 flops)
+``clk_reg``, FF        45.2              none              none                     2.2
+=====================  ================  ================  =======================  ===================
+
+The lane alone passes at both corners (mean 238.6 ps at SS, spread 15.9 ps). The top fails its own 30 ps window at
+SS by 0.2 ps at 15 flops of u_lane1, and passes at FF. The sign-off command's clocks check passes on the same layout (24 of 24 items, clock skew 22.3 ps). The miss
+has no signoff/pending row yet.
+
+``make stage-ir-spread`` on the same layout reads 1.391% on VDD and 1.381% on VSS (9.74 and 9.67 mV at u_lane1's M6
+grid), with 165.6 mA for each partition and 997 mA in all, fed from the 12 M9 straps of each rail along their length.
