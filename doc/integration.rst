@@ -1,0 +1,205 @@
+Chroma staging block integration notes
+======================================
+
+``chroma_stage`` is delivered as a hard block of 249.264 x 779.760 um that contains six copies of the partition
+``chroma_lane`` in one column. It routes signals on M2 to M7 and carries its supplies on M8 and M9, and its supply
+pins are the M9 straps. Luma ports are placed on the west edge, write-back and fetch ports on the east edge, and the
+register port, resets, ``clk_reg``, scan and MBIST status on the north edge. Each lane's pins sit beside the slot of
+its partition, which holds lanes 0, 5, 1, 4, 2 and 3 from north to south. The ports and registers are specified in
+the interface document (Chroma staging block interface). These notes give what you need to place the block in the
+chip. Figures are taken from the layout of run stage-route-17 with the partition of lane-route-5, unless another run
+is named.
+
+Clocks
+------
+
+The two clocks are asynchronous to each other. Each enters at one pin and is buffered inside the block.
+
+=============  =========  =====  =====  ===================  ==============================================
+clock          period     edge   layer  pin centre (um)      mean insertion delay at registers (SS, FF)
+=============  =========  =====  =====  ===================  ==============================================
+``clk_core``   841.75 ps  east   M4     (249.222, 389.388)   416.1 ps and 256.5 ps at the top's own
+                                                             registers, 413.9 to 437.6 ps and 253.4 to
+                                                             277.4 ps in the six partitions
+``clk_reg``    6.734 ns   north  M5     (116.460, 779.718)   75.3 ps and 45.2 ps
+=============  =========  =====  =====  ===================  ==============================================
+
+The insertion delays come from the clock report of stage-route-17 on the sign-off parasitics (runs: Top clock tree,
+routing and sign-off, Clock report and drop of stage-route-17). The sign-off command gives a mean of 314.5 ps at TT.
+Port budgets count from the mean clock arrival at the block's registers, so your tree must deliver ``clk_core`` to
+the pin early by the insertion delay relative to the registers that exchange data with the block. Note that the
+insertion delay moves by about 160 ps between SS and FF, which your own tree must track or your budgets must cover.
+
+Inside the block the spread of the mean arrival at the top's own ``clk_core`` registers is 22.3 ps at SS (the
+sign-off command's clock skew, stage-route-17), and 15.9 ps inside each partition. The partitions' mean arrivals lie
+between 2.2 ps before and 21.5 ps after that of the top's own registers at SS. ``clk_reg`` reaches 86 flops in the
+north strip with a spread of 2.0 ps.
+
+In the ``shift`` mode both clock pins are driven at 100 MHz (10 ns) in phase, and no other clock exists.
+
+Power
+-----
+
+The block is fed over its M9 straps, which are also its supply pins. You connect the chip grid to them from above.
+
+==========  ===========  ===========  ======================  =========================================
+layer       width (um)   pitch (um)   direction               straps
+==========  ===========  ===========  ======================  =========================================
+M9          1.6          21.6         vertical, full height   12 VDD at x = 7.74 + 21.6 n, 12 VSS at
+                                                              x = 4.54 + 21.6 n (n = 0 to 11)
+M8          1.6          10.8         horizontal              joined to M9 and M7
+M7          0.544        5.4          vertical                joined to the partitions' M6 straps
+==========  ===========  ===========  ======================  =========================================
+
+The M9 straps run from y = 0.53 to 779.23 um. The static drop limit of 3% per rail (21 mV at 0.70 V) is shared out
+as 1.0% inside a partition and 2.0% at the top, because the two drops add. Both drop analyses hold every point of
+the M9 straps at the supply, so the 3% covers the block from its M9 straps down. Any drop in your grid, package and
+bumps ahead of the straps comes on top of it.
+
+========================  ==========  ==========  ====================================================
+level                     VDD         VSS         source
+========================  ==========  ==========  ====================================================
+partition (limit 1.0%)    0.573%      0.662%      sign-off command, lane-route-5
+top (limit 2.0%)          1.391%      1.381%      project's own solver (``make stage-ir-spread``),
+                                                  stage-route-17
+sum (limit 3.0%)          1.96%       2.04%       the two rows above
+========================  ==========  ==========  ====================================================
+
+The block draws 997 mA from each rail in this analysis, with 165.6 mA for each partition (115.9 mW each at the
+partition's sign-off power). The sign-off command's own drop check at the top reads 3.81% on VDD and 3.80% on VSS,
+because it draws each partition's whole current at one node at its centre. That check is open as a tool fault. The
+own solver shares each partition's current over its M6 supply pins as the partition's own run feeds them.
+
+Reset
+-----
+
+Both reset pins are active low and asynchronous to their clocks. Each enters a two-flop synchronizer that
+synchronizes both edges, and every flop is reset synchronously, so both clocks must run while a reset is asserted.
+
+=================  ==============================  ===============================================================
+reset              minimum length                  clears
+=================  ==============================  ===============================================================
+``rst_core_n``     32 ``clk_core`` cycles (26.9    every lane, the MBIST controller, the MBIST results, SCRATCH and
+                   ns)                             the core side of the register handshake
+``rst_reg_n``      4 ``clk_reg`` cycles (26.9 ns)  the register side of the handshake (``reg_ack`` low)
+=================  ==============================  ===============================================================
+
+To bring the block up:
+
+1. Run both clocks, and assert both resets together, or each alone, for at least its minimum length.
+2. Release the resets. The lanes leave reset 6 ``clk_core`` cycles after the core synchronizer releases (8 cycles
+   after the pin), and their readies rise at the first edge after that. Nothing is accepted before.
+3. Wait at least three ``clk_reg`` cycles after the core reset has ended before the first register access. An
+   access that starts while the register side still sees the core in reset is answered with ``0xFFFF_FFFF`` and
+   is not passed on.
+
+A core reset during a register access ends that access with ``reg_rdata = 0xFFFF_FFFF``. With ``scan_mode`` high the
+reset pins drive the reset paths directly, without the synchronizers.
+
+MBIST
+-----
+
+The controller runs March C- on all 102 macros at once, at ``clk_core``. You program it over the register port.
+
+=========  ==========  ======  ===============================================================
+address    register    access  use
+=========  ==========  ======  ===============================================================
+``0x004``  CONTROL     W       write 1 to bit 0 to start a run (ignored while BUSY)
+``0x008``  STATUS      R       bit 0 BUSY, bit 1 DONE, bit 2 FAIL
+``0x00C``  CYCLES      R       core cycles of the last run (12 bits)
+``0x010``  FAIL0       R       fail flags of macros 0 to 31
+``0x014``  FAIL1       R       fail flags of macros 32 to 63
+``0x018``  FAIL2       R       fail flags of macros 64 to 95
+``0x01C``  FAIL3       R       fail flags of macros 96 to 101 in bits 5:0
+=========  ==========  ======  ===============================================================
+
+To run MBIST:
+
+1. Write ``0x1`` to CONTROL. BUSY rises and DONE and FAIL are cleared. You need not stop the traffic first,
+   because the controller lowers every ready and waits for each accepted fetch to be answered. Buffered writes,
+   merge entries and ring words are dropped.
+2. Expect no ready on any lane port until the run has ended.
+3. Poll STATUS until DONE is set, or wait for the pin ``mbist_done`` to rise. The pin ``mbist_fail`` follows FAIL.
+4. Read FAIL0 to FAIL3 only after DONE, because they keep the previous run's flags until the run's shift phase. Macro
+   ``n`` is macro ``n % 17`` of lane ``n / 17``, numbered in the lane as the interface document gives it (Register
+   target).
+5. Restart the encoder at a picture, since the macro contents are lost and the lanes' functional state is cleared.
+
+A run with idle lanes takes 2,708 core cycles (``test=mbist`` of the testbench, in the sign-off command's bench
+figures of stage-route-17), against the limit of 25,000.
+
+Scan
+----
+
+The block has eight scan chains. Top chain ``k`` runs from ``scan_in[k]`` through chain ``k`` of ``u_lane0`` to
+``u_lane5`` in that order, as the RTL joins them, then through the top's own segment to ``scan_out[k]``. Every flop
+is a scan flop with synchronous reset, and every clock gate is an ICG whose test enable is ``scan_en``.
+
+=============================  ======================================================================
+item                           value
+=============================  ======================================================================
+chains                         8
+flops per chain                10,234 to 10,242 (six partition segments of 1,699 or 1,700, and a top
+                               segment of 40 to 42)
+shift clock                    100 MHz on ``clk_core`` and ``clk_reg`` together
+longest load                   10,242 shift cycles (102.4 us)
+lockup latches                 8 per chain, 64 in all: one at the end of each partition segment, and
+                               two in the top segment, one where it passes from one clock tree to the
+                               other and one at its end
+=============================  ======================================================================
+
+The lengths come from the scan stitch of the placements behind lane-route-5 and stage-route-17, and the latch count
+from the layout of stage-route-17. The lockup latches are transparent while the clock is low, so every segment end
+launches at the falling edge and ``scan_out[k]`` changes half a shift cycle after the rising edge. A lockup latch adds
+no shift cycle.
+
+During test, hold ``scan_mode`` high. It replaces the synchronized resets by the reset pins and enables the scan
+outputs. Raise ``scan_en`` to shift, which makes every flop load its scan input and opens every clock gate, and
+lower it for capture. Outside test mode, with ``scan_mode`` low, each ``scan_out`` pin is held low by an AND gate
+ahead of its port buffer, in the partitions and at the top alike.
+
+Port timing
+-----------
+
+Each budget is the share of the period that the block leaves to your logic and wire outside it, counted from the
+mean clock arrival at the block's registers. It is applied as the maximum input or output delay. The minimum delay
+is 0 on every port, so your data must not change before that clock arrival. The uncertainty of 25 ps (setup) and
+8 ps (hold) comes off every path inside the block.
+
+==========================  ===========  =============================  =============================
+ports                       clock        input delay                    output delay
+==========================  ===========  =============================  =============================
+``luma_*``                  clk_core     50% (420.9 ps)                 50% (420.9 ps)
+``wb_*``                    clk_core     40% (336.7 ps)                 40% (336.7 ps)
+``fetch_*``                 clk_core     65% (547.1 ps)                 65% (547.1 ps)
+``reg_*``                   clk_reg      45% (3.030 ns)                 45% (3.030 ns)
+``mbist_done``,             clk_core     none                           40% (336.7 ps)
+``mbist_fail``
+``scan_in``                 clk_core     40% (336.7 ps)                 none
+``scan_out``                clk_core     none                           25% (210.4 ps)
+``rst_core_n``              clk_core     bound of 841.75 ps, no hold    none
+``rst_reg_n``               clk_reg      bound of 6.734 ns, no hold     none
+==========================  ===========  =============================  =============================
+
+Each reset pin is bounded by one period of its clock to the first stage of its synchronizer, without a hold check.
+These budgets hold in the ``func`` and ``mbist`` modes. In ``shift`` every port keeps its share of the 10 ns period, the scan
+ports and both resets take 40% (4 ns), and the resets are timed as ordinary inputs. Every input is assumed to be
+driven by a ``BUFx4_ASAP7_75t_L`` and every output to load 4 fF. In the sign-off slack of stage-route-17 the worst
+output path has +42.7 ps of setup at SS (``fetch_rsp_data``), and the block's worst hold path, +2.1 ps at FF, runs
+from the pin ``fetch_req_y[9]`` into ``u_lane1``.
+
+What was not checked
+--------------------
+
+* No package or bump model was used. Both drop analyses hold the M9 straps at the supply along their whole length.
+* Only static drop was analysed, with each macro at the statement's full-load power estimate added to what its
+  Liberty gives.
+* The SRAM and register file views of the kit have one Liberty each, at 0.70 V and 25 C, which every corner uses.
+  Timing of the macro paths at SS and FF, and the macros' share of the power, rest on those views and are
+  estimates.
+* The sign-off command's drop check at the top is open (3.81% by its single-node model, stage-route-17), and the
+  top is not signed off. The own solver's figure of 1.39% stands in for it. Its current sharing follows the
+  partition's own drop run and crowds the current more than the real grid would.
+* The project's clock report of stage-route-17 places 15 flops of ``u_lane1`` 30.2 ps from the mean of the top's own
+  registers at SS, 0.2 ps over its 30 ps window. The sign-off command's clocks check passes on the same layout.
+* The kit has no antenna rules, so no antenna check was run.
