@@ -701,6 +701,27 @@ flat-timing: $(FLAT_ESTIMATES)
 	grep -E "^flat: (FAIL|.* (PASS|FAIL) after)" $(FLAT)/timing/$(mode)_$(corner).log; )) \
 	cat $(FLAT)/timing/summary.txt; exit $$status
 
+# Worst setup path of each kind at SS in the functional modes: flat across
+# both levels, and the top alone on the partition's timing view, as the
+# sign-off command times it
+.PHONY: setup-classes
+setup-classes: $(FLAT_ESTIMATES)
+	@mkdir -p $(FLAT)/classes
+	@status=0; \
+	$(foreach mode,func mbist,\
+	echo "Setup paths of $(mode) at SS, flat"; \
+	$(call flat_stage_session,$(mode),SS,constraints/chroma_stage_$(mode).sdc,$(call flat_lane_spef,SS)) \
+	FLAT_OUT=$(FLAT)/classes/flat \
+	  $(PNR) flow/common/setup_classes.tcl > $(FLAT)/classes/flat_$(mode).log 2>&1 || status=1; \
+	grep "^classes:" $(FLAT)/classes/flat_$(mode).log; \
+	echo "Setup paths of $(mode) at SS, top alone"; \
+	$(call flat_session,chroma_stage,SS,constraints/chroma_stage_$(mode).sdc,$(FLAT_STAGE_NETLIST),$(call flat_stage_spef,SS),,1000,$(FLAT_CLOCK_TREE)) \
+	FLAT_LIBS="$(call corner_libs,SS) $(MACRO_LIBS) $(abspath $(LANE)/chroma_lane_SS.lib)" \
+	FLAT_MODE=$(mode) FLAT_OUT=$(FLAT)/classes/top \
+	  $(PNR) flow/common/setup_classes.tcl > $(FLAT)/classes/top_$(mode).log 2>&1 || status=1; \
+	grep "^classes:" $(FLAT)/classes/top_$(mode).log; ) \
+	exit $$status
+
 # Plant one fault for each check on the passing shift run at SS, and require
 # the flat timing to fail on each for its own reason: the constraints at a
 # 1 ns period, a partition SPEF that is not there, the partition netlist left
