@@ -289,20 +289,23 @@ draws about 6.5 mW in the partition's sign-off power, and a lane about 116 mW in
 
 The partition feeds its cells and macros from M6 straps at 5.4 um, with M5 straps at 2.7 um over the SRAMs and at
 0.81 um over the two register files, whose supply would otherwise pass through two straps each. The top's grid has M7
-straps at 5.4 um, which join the partitions' M6 straps wherever they cross, and M8 and M9 at 10.8 and 21.6 um; the
-top is fed over its M9 straps. The sign-off command draws each partition's whole current at one node at its centre,
-which puts 170 mA through the few segments there. The top's drop is therefore judged by the project's own solver
-(``make stage-ir-spread``), which shares each partition's current over its M6 pins as the partition's own sign-off
-run feeds them, and adds it to the partition's drop in ``make check-ir-sum``.
+straps at 5.4 um, which join the partitions' M6 straps wherever they cross, M8 straps of 1.2 um at 5.4 um and M9
+straps of 1.6 um at 19.8 um, and the top is fed over its M9 straps. A VDD and a VSS strap of M7 and of M9 are centred
+on the partitions' middle line, because the sign-off command draws each partition pin's share of the current at the
+point of the pin under the partition's middle. The project's own solver (``make stage-ir-spread``), which spreads each
+partition's current over its M6 pins as the partition's own sign-off run feeds them, gives the top's share for
+``make check-ir-sum``, which adds it to the partition's drop.
 
 Scan and test
 -------------
 
 Full scan with synchronous resets throughout, since the ASAP7 scan flop has no asynchronous reset. Clock gates are ICG
 cells whose test enable is ``scan_en``. Each partition has eight chains, balanced within 10%, stitched by location after
-the first placement. The top joins them: top chain ``k`` runs from ``scan_in[k]`` through chain ``k`` of lanes 0 to 5 in ring
-order, as the RTL joins them, and then the top's own segment to ``scan_out[k]``, which is held low outside test mode
-like the lanes' scan outputs. A lockup latch stands where a chain changes clock tree.
+the first placement. The top joins them: top chain ``k`` runs from ``scan_in[k]`` through chain ``k`` of lanes 0 to 5 in lane
+order (``u_lane0`` first, not the slot order), as the RTL joins them, and then the top's own segment to ``scan_out[k]``, which is held low outside test mode
+like the lanes' scan outputs. A lockup latch stands where a chain changes clock tree. The top's own segments run from
+the south end of the stack up to the north strip, so that each clock tree's segment ends beside the next one's flops
+and its lockup latch sits beside the flop that feeds it.
 ``scan_mode`` holds the synchronizers and reset paths in a testable state.
 
 Each partition's ``scan_out`` is held low outside test mode by an AND with ``scan_mode`` behind the chain's last

@@ -58,8 +58,9 @@ the scan path, and the first stages of the reset pipelines are kept off the segm
 and three such stages ending one segment defeated a swap of neighbours, which a move of the segment's last other
 flop to its end replaced.
 
-The sign-off command draws each partition's whole current at one node at its centre. The project's own solver
-(``make stage-ir-spread``) reproduces that figure within 2% in its single-node mode; with each partition's current
+The sign-off command draws each partition pin's share of the current at the one point of the pin that lies under the
+partition's middle (see Drop check and scan order below; earlier records took this for one node at the centre). The
+project's own solver (``make stage-ir-spread``) reproduces that figure within 2% in its centre mode; with each partition's current
 shared over its M6 pins as the partition's own run feeds them, the grid of stage-route-5 read 4.1%, three quarters
 of it in M7 over the register files' corner. Halving the M7 and M8 pitches brought it to 1.4% (stage-route-7).
 
@@ -162,3 +163,55 @@ has no signoff/pending row yet.
 
 ``make stage-ir-spread`` on the same layout reads 1.391% on VDD and 1.381% on VSS (9.74 and 9.67 mV at u_lane1's M6
 grid), with 165.6 mA for each partition and 997 mA in all, fed from the 12 M9 straps of each rail along their length.
+
+Drop check and scan order (stage-route-18)
+------------------------------------------
+
+The pending rows of the top's drop said that the sign-off command draws each partition's whole current at one node.
+Its own output of stage-route-17 shows otherwise. ``ir/VDD.voltage.csv`` gives one row for the partition, at its
+middle, and the lowest voltage of the die:
+
+::
+
+  u_lane3,VDD,M1,124.5840,67.1070,0.673344
+
+No resistor of ``ir/VDD.current.csv`` touches that point. The current enters the grid at 22 M6 nodes at x = 124.584
+um, one on each of ``u_lane3``'s 22 VDD pins, and the resistors at those nodes carry 165.6 mA in all, the partition's
+whole current (115.9 mW at 0.7 V). The largest share is 5.1%, at the lowest pin:
+
+::
+
+  M6,122.4280,10.4070,M6,124.5840,10.4070,4.821e-03
+  M6,124.5840,10.4070,M6,127.8280,10.4070,3.550e-03
+
+So the command spreads the current over the partition's pins, and draws each pin's share at the point under the
+partition's middle. The rows were not a tool fault, and the cause lay in the top's grid, which had no strap over that
+line: each share ran along the 0.288 um M6 pin to the M7 straps 2.2 and 3.2 um away, and the M8 straps brought it
+from M9 straps 8.8 and 12.8 um off. The own solver in its centre mode put 61% of the worst drop in M6 and 23% in M8.
+The grid now centres a VDD and a VSS strap of M7 and of M9 on the partitions' middle line (M9 at 19.8 um, 13 straps
+a rail), and lays M8 at 5.4 um with 1.2 um straps, so that every partition pin has an M8 strap of its rail within
+2.7 um. The rows are removed from signoff/pending.
+
+=================================================  ==========  ==========
+top drop, worst of the partitions                  VDD         VSS
+=================================================  ==========  ==========
+sign-off command, stage-route-17                   3.81%       3.80%
+own solver, centre mode, stage-route-17            3.77%       3.72%
+own solver, centre mode, M7 and M9 centred         2.09%       1.82%
+own solver, centre mode, and M8 at 5.4 um          1.60%       1.41%
+sign-off command, stage-route-18                   1.67%       1.55%
+=================================================  ==========  ==========
+
+The two middle rows were solved on the floorplan's grid (``2_4_floorplan_pdn``) of stage-route-18's scripts, with
+the power figures of stage-route-17.
+
+In stage-route-17 the command's worst setup path at SS in the functional modes ended at a lockup latch at 0.0 ps:
+``u_reset_ctrl.lane_pipe[3][3]``, a reset pipeline stage at the south end, fed ``scan_lockup_0_0`` in the north strip,
+and the latch borrowed across the stack. The top's own segments were ordered north to south, so each ended on the
+southernmost flops, and the placer pulled the latch to the next segment in the north strip. Each segment now runs
+from the south up (``SCAN_FIRST_ROW = south``) and ends in the north strip beside the register clock's flops. In
+stage-route-18 every lockup latch lies within 8.4 um of the flop or buffer that drives it, chains 6 and 7 through a
+repair buffer, and ``make stage-scan-shift`` passes on all 8 chains (10,234 to 10,242 flops).
+
+The command's slack of stage-route-18 (``--only slack,ir``) passes in every mode. The worst setup path at SS is now a
+port path, ``luma_hdr[28]`` into ``u_lane1``, at +1.6 ps, and hold is +7.6 ps at FF.
