@@ -56,3 +56,7 @@ SIM_GATE_FLAGS := -nospecify
 # $(1) testbench top
 simulate       = $(SIM_EXE) $(SIM_FLAGS) --top $(1) -f {files}
 simulate_gates = $(call simulate,$(1)) $(SIM_GATE_FLAGS)
+
+# Two states from a random start inside one module, the rest from X.
+# $(1) testbench top, $(2) seed, $(3) module of the random start
+simulate_random = $(call simulate,$(1)) --two-state=random:$(2) --two-state-module $(3)
