@@ -41,11 +41,14 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 # Macros
+# The bench's own models, which take planted faults from the bench's fault table
 [[macro]]
 name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
 
 [[macro]]
 name = "fakeregfile_32x46"
@@ -105,3 +108,4 @@ fails = "constrained:crossings/func"
 [[fault]]
 patch = "tests/faults/merge_buffer_seven.patch"
 fails = "bench:run/test=mixed_order,seed=16"
+

@@ -1,0 +1,91 @@
+// Macro fault table
+package macro_fault_pkg;
+
+  typedef enum int {
+    FAULT_STUCK,
+    FAULT_COUPLE_RISE,
+    FAULT_COUPLE_FALL
+  } fault_kind_t;
+
+  // A stuck bit reads as value at address. A coupling fault forces that bit to value when a write takes the
+  // aggressor bit from 0 to 1 (rise) or from 1 to 0 (fall).
+  typedef struct {
+    fault_kind_t kind;
+    int          address;
+    int          bit_index;
+    bit          value;
+    int          aggressor_address;
+    int          aggressor_bit;
+  } fault_t;
+
+  // Faults by macro path below the bench's top, and how many models took each
+  fault_t planted [string];
+  int     armed [string];
+  int     generation = 0;
+
+  // Macros that held a nonzero word at their first edge, which shows the start state of the arrays
+  int counted = 0;
+  int nonzero = 0;
+
+  function automatic void count_start(bit holds_data);
+    counted++;
+    nonzero += holds_data;
+  endfunction
+
+  function automatic void plant(string macro, fault_t fault);
+    planted[macro] = fault;
+    armed[macro] = 0;
+    generation++;
+  endfunction
+
+  function automatic void clear_all();
+    planted.delete();
+    armed.delete();
+    generation++;
+  endfunction
+
+  // Called by a model with its own path after the table changes
+  function automatic bit arm(string path, output fault_t fault);
+    foreach (planted[macro]) begin
+      int offset;
+      offset = path.len() - macro.len();
+      if (offset > 0 && path.substr(offset - 1, path.len() - 1) == {".", macro}) begin
+        fault = planted[macro];
+        armed[macro]++;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Instances whose fault no model or more than one model took
+  function automatic string misplaced();
+    string text;
+    text = "";
+    foreach (planted[macro]) begin
+      if (armed[macro] != 1) begin
+        text = {text, $sformatf(" %s (%0d)", macro, armed[macro])};
+      end
+    end
+    return text;
+  endfunction
+
+  function automatic logic [63:0] read_word(bit on, fault_t fault, int address, logic [63:0] word);
+    if (on && fault.kind == FAULT_STUCK && address == fault.address) begin
+      word[fault.bit_index] = fault.value;
+    end
+    return word;
+  endfunction
+
+  function automatic bit triggers(bit on, fault_t fault, int address, logic [63:0] old_word,
+                                  logic [63:0] new_word);
+    if (!on || fault.kind == FAULT_STUCK || address != fault.aggressor_address) begin
+      return 0;
+    end
+    if (fault.kind == FAULT_COUPLE_RISE) begin
+      return !old_word[fault.aggressor_bit] && new_word[fault.aggressor_bit];
+    end
+    return old_word[fault.aggressor_bit] && !new_word[fault.aggressor_bit];
+  endfunction
+
+endpackage
