@@ -64,10 +64,10 @@
     "inc": [],
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=mbist +seed=2",
+      "+test=mbist_faults +seed=2",
       "+test=mbist_traffic +seed=3",
-      "+test=resets +seed=4",
-      "+test=reg_resets +seed=5",
+      "+test=resets +seed=4 +verilator+rand+reset+2 +verilator+seed+404",
+      "+test=handshake_resets +seed=5",
       "+test=pictures +seed=6",
       "+test=backpressure +seed=7",
       "+test=blocks +seed=8",

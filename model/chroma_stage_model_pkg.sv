@@ -161,7 +161,7 @@ package chroma_stage_model_pkg;
       end
     endfunction
 
-    // MBIST outcome: every macro passes, the lanes are cleared
+    // MBIST outcome: the flags of the macros with a planted fault, the lanes cleared
     function void mbist_start();
       busy = 1;
       done = 0;
@@ -169,11 +169,11 @@ package chroma_stage_model_pkg;
       cycles_known = 0;
     endfunction
 
-    function void mbist_end(int measured_cycles);
+    function void mbist_end(int measured_cycles, logic [MACROS-1:0] faulty = '0);
       busy = 0;
       done = 1;
-      fail = 0;
-      fail_flags = '0;
+      fail = |faulty;
+      fail_flags = faulty;
       cycles = measured_cycles;
       cycles_known = 1;
       clear_lanes();

@@ -109,3 +109,30 @@ fails = "constrained:crossings/func"
 patch = "tests/faults/merge_buffer_seven.patch"
 fails = "bench:run/test=mixed_order,seed=16"
 
+[[fault]]
+patch = "tests/faults/mbist_fail_never_set.patch"
+fails = "bench:run/test=mbist_faults,seed=2"
+
+[[fault]]
+patch = "tests/faults/lane_flags_not_sticky.patch"
+fails = "bench:run/test=mbist_faults,seed=2"
+
+[[fault]]
+patch = "tests/faults/edge_cr_compare_lost.patch"
+fails = "bench:run/test=mbist_faults,seed=2"
+
+[[fault]]
+patch = "tests/faults/flags_collected_late.patch"
+fails = "bench:run/test=mbist_faults,seed=2"
+
+[[fault]]
+patch = "tests/faults/ring_status_dropped.patch"
+fails = "bench:run/test=mbist_faults,seed=2"
+
+[[fault]]
+patch = "tests/faults/march_down_ascending.patch"
+fails = "bench:run/test=mbist_faults,seed=2"
+
+[[fault]]
+patch = "tests/faults/reset_answer_lost.patch"
+fails = "bench:run/test=handshake_resets,seed=5"

@@ -137,6 +137,9 @@ module chroma_stage_tb;
 
   // register host
   int          reg_req_edge;
+  int          read_answers [2];
+  int          start_ones;
+  int          first_answered;
   bit          host_abort;
   int          mbist_cycles_figure;
   int          mbist_own_figure;
@@ -912,6 +915,10 @@ module chroma_stage_tb;
   // Hold rst_core_n low for a number of core cycles, with offers probing the readies
   task automatic core_reset(input int cycles, input bit probe = 1);
     @(negedge clk_core);
+    core_reset_now(cycles, probe);
+  endtask
+
+  task automatic core_reset_now(input int cycles, input bit probe);
     enter_core_reset();
     probe_mode = probe;
     rst_core_n = 1'b0;
@@ -1025,8 +1032,10 @@ module chroma_stage_tb;
   // ---------------------------------------------------------------------------------------------------------
   // MBIST
 
-  // Start a run through CONTROL, let traffic go on for a while, and check the outcome
-  task automatic mbist_run(input int traffic_cycles, input bit expect_start = 1);
+  // Start a run through CONTROL, let traffic go on for a while, and check the outcome against the macros with a
+  // planted fault
+  task automatic mbist_run(input int traffic_cycles, input bit expect_start = 1,
+                           input logic [MACROS-1:0] faulty = '0, input bit check_held = 0);
     logic [31:0] value;
     logic [31:0] cycles_value;
     bit          completed;
@@ -1056,6 +1065,14 @@ module chroma_stage_tb;
     reg_check(ADDR_STATUS, value);
     reg_write(ADDR_CONTROL, 32'h1);
 
+    // the previous run's flags stay until the shift phase
+    if (check_held) begin
+      reg_check(ADDR_FAIL0, value);
+      reg_check(ADDR_FAIL1, value);
+      reg_check(ADDR_FAIL2, value);
+      reg_check(ADDR_FAIL3, value);
+    end
+
     waited = 0;
     while (mbist_done !== 1'b1) begin
       @(negedge clk_core);
@@ -1067,8 +1084,8 @@ module chroma_stage_tb;
     end
     done_edge = edge_count;
     mbist_window_end = 0;
-    if (mbist_fail !== 1'b0) begin
-      fail("mbist_fail is set");
+    if (mbist_fail !== |faulty) begin
+      fail($sformatf("mbist_fail is %b with %0d macros faulty", mbist_fail, $countones(faulty)));
     end
 
     // results
@@ -1082,7 +1099,7 @@ module chroma_stage_tb;
       fail($sformatf("MBIST took %0d cycles from the start write to mbist_done, CYCLES says %0d", mbist_own_figure,
                      cycles_value));
     end
-    model.mbist_end(cycles_value);
+    model.mbist_end(cycles_value, faulty);
     for (int lane = 0; lane < N; lane++) begin
       if (pending_responses(lane) != 0) begin
         fail($sformatf("lane %0d: %0d fetches unanswered after MBIST", lane, pending_responses(lane)));
@@ -1275,6 +1292,114 @@ module chroma_stage_tb;
     new_picture(30, 17, 1, 0, 1, LUMA_MIXED, CHROMA_MIXED, 0, 1);
     start_traffic();
     wait_idle(20000);
+  endtask
+
+  // Instance of macro 0 to 16 of a lane, numbered as FAIL0 to FAIL3 number them
+  function string macro_path(int lane, int position);
+    string inner;
+    if (position < 10) begin
+      inner = $sformatf("u_dsy_store.g_bank[%0d].g_macro[%0d].u_sram.u_macro", position / 5, position % 5);
+    end else if (position == 10) begin
+      inner = "u_mode_store.u_sram.u_macro";
+    end else if (position < 15) begin
+      inner = $sformatf("u_above_store.g_macro[%0d].u_sram.u_macro", position - 11);
+    end else begin
+      inner = (position == 15) ? "u_edge_store.u_cb.u_macro" : "u_edge_store.u_cr.u_macro";
+    end
+    return $sformatf("u_lane%0d.%s", lane, inner);
+  endfunction
+
+  function int macro_width(int position);
+    return (position < 10) ? 32 : ((position < 15) ? 64 : 46);
+  endfunction
+
+  function int macro_depth(int position);
+    return (position < 15) ? 256 : 32;
+  endfunction
+
+  // Plant a fault and mark its macro's flag as expected
+  function void plant_fault(int lane, int position, macro_fault_pkg::fault_t fault,
+                            inout logic [MACROS-1:0] faulty);
+    macro_fault_pkg::plant(macro_path(lane, position), fault);
+    faulty[17 * lane + position] = 1'b1;
+    $display("%s: flag %0d, lane %0d macro %0d: %s bit %0d of word %0d to %0d%s", test_name, 17 * lane + position,
+             lane, position, fault.kind.name(), fault.bit_index, fault.address, fault.value,
+             (fault.kind == macro_fault_pkg::FAULT_STUCK) ? "" :
+             $sformatf(" by bit %0d of word %0d", fault.aggressor_bit, fault.aggressor_address));
+  endfunction
+
+  function void plant_stuck(int lane, int position, bit value, inout logic [MACROS-1:0] faulty);
+    macro_fault_pkg::fault_t fault;
+    fault.kind = macro_fault_pkg::FAULT_STUCK;
+    fault.address = bench_rng.range(0, macro_depth(position) - 1);
+    fault.bit_index = bench_rng.range(0, macro_width(position) - 1);
+    fault.value = value;
+    fault.aggressor_address = -1;
+    fault.aggressor_bit = 0;
+    plant_fault(lane, position, fault, faulty);
+  endfunction
+
+  // With the aggressor above the victim, a rising coupling to 1 shows only in the third element, down (r0, w1),
+  // and a falling coupling to 0 only in the fourth, down (r1, w0).
+  function void plant_coupling(int lane, int position, bit rising, inout logic [MACROS-1:0] faulty);
+    macro_fault_pkg::fault_t fault;
+    fault.kind = rising ? macro_fault_pkg::FAULT_COUPLE_RISE : macro_fault_pkg::FAULT_COUPLE_FALL;
+    fault.address = bench_rng.range(0, macro_depth(position) - 2);
+    fault.bit_index = bench_rng.range(0, macro_width(position) - 1);
+    fault.value = rising;
+    fault.aggressor_address = bench_rng.range(fault.address + 1, macro_depth(position) - 1);
+    fault.aggressor_bit = bench_rng.range(0, macro_width(position) - 1);
+    plant_fault(lane, position, fault, faulty);
+  endfunction
+
+  // Wait for the models to take the table, and see that each fault sits in exactly one macro
+  task automatic arm_faults();
+    string misplaced;
+    repeat (2) @(negedge clk_core);
+    misplaced = macro_fault_pkg::misplaced();
+    if (misplaced != "") begin
+      fail_always($sformatf("planted faults not in exactly one macro:%s", misplaced));
+    end
+  endtask
+
+  // MBIST as in the clean run, then faulty macros beside clean ones: stuck bits covering every macro position and
+  // every lane, then coupling faults that only the descending elements find, then a clean run again
+  task automatic test_mbist_faults();
+    logic [MACROS-1:0] faulty;
+
+    test_mbist();
+    drain();
+
+    // stuck bits
+    faulty = '0;
+    macro_fault_pkg::clear_all();
+    for (int position = 0; position < 17; position++) begin
+      plant_stuck(position % 6, position, position[0], faulty);
+    end
+    arm_faults();
+    $display("[%0d] %s: MBIST with %0d stuck bits among %0d macros", edge_count, test_name, $countones(faulty),
+             MACROS);
+    mbist_run(0, 1, faulty, 1);
+    $display("%s: FAIL0 to FAIL3 compared with the planted flags 0x%026h", test_name, faulty);
+
+    // coupling faults, one in each lane
+    faulty = '0;
+    macro_fault_pkg::clear_all();
+    plant_coupling(0, 2, 1, faulty);
+    plant_coupling(1, 8, 0, faulty);
+    plant_coupling(2, 10, 1, faulty);
+    plant_coupling(3, 13, 0, faulty);
+    plant_coupling(4, 15, 1, faulty);
+    plant_coupling(5, 16, 0, faulty);
+    arm_faults();
+    $display("[%0d] %s: MBIST with %0d coupling faults", edge_count, test_name, $countones(faulty));
+    mbist_run(0, 1, faulty, 1);
+    $display("%s: FAIL0 to FAIL3 compared with the planted flags 0x%026h", test_name, faulty);
+
+    // clean again
+    macro_fault_pkg::clear_all();
+    $display("[%0d] %s: MBIST with no fault after the faulty runs", edge_count, test_name);
+    mbist_run(0, 1, '0, 1);
   endtask
 
   // MBIST launched in mid-traffic, then traffic checked after the restart at a picture
@@ -1500,6 +1625,170 @@ module chroma_stage_tb;
     check_registers();
   endtask
 
+  // Assert rst_reg_n at once for its minimum length. The host is reset with the port, so it drops its request.
+  task automatic reg_reset_now();
+    realtime asserted;
+    asserted = $realtime;
+    host_abort = 1;
+    reg_req = 1'b0;
+    rst_reg_n = 1'b0;
+    repeat (3) @(posedge clk_reg);
+    #0.1;
+    if (reg_ack !== 1'b0) begin
+      fail("reg_ack still high at the third clk_reg edge of a register reset");
+    end
+    while ($realtime - asserted < 4 * REG_PERIOD_NS) begin
+      @(negedge clk_reg);
+    end
+    rst_reg_n = 1'b1;
+    host_abort = 0;
+  endtask
+
+  // Edges of an undisturbed access, in core cycles after reg_req rises
+  task automatic measure_access(output int ack_rise, output int ack_fall);
+    logic [31:0] value;
+    bit          completed;
+    int          start;
+    fork
+      reg_access(0, ADDR_ID, 32'h0, value, completed);
+      begin
+        wait (reg_req === 1'b1);
+        start = edge_count;
+        wait (reg_ack === 1'b1);
+        ack_rise = edge_count - start;
+        wait (reg_ack === 1'b0);
+        ack_fall = edge_count - start;
+      end
+    join
+  endtask
+
+  // One register access with a reset asserted a number of core cycles after its request rises, then the first
+  // access after the reset. Kinds: 0 core reset, 1 register reset, 2 both. Accesses: 0 ID read, 1 SCRATCH write,
+  // 2 CONTROL write. The phase is what the ports showed when the reset fell.
+  task automatic reset_case(input int kind, input int access, input int offset, output int phase);
+    logic [31:0] value;
+    logic [31:0] written;
+    logic [31:0] old_value;
+    bit          completed;
+    bit          finished;
+    string       where;
+
+    old_value = model.scratch;
+    written = 32'h5000_0000 + (kind << 20) + (access << 16) + offset;
+    where = $sformatf("%s %0d cycles into %s", (kind == 0) ? "core reset" : ((kind == 1) ? "register reset" :
+                      "both resets"), offset, (access == 0) ? "an ID read" : ((access == 1) ? "a SCRATCH write" :
+                      "a CONTROL write"));
+    fork
+      begin
+        case (access)
+          0: reg_access(0, ADDR_ID, 32'h0, value, completed);
+          1: reg_access(1, ADDR_SCRATCH, written, value, completed);
+          default: reg_access(1, ADDR_CONTROL, 32'h1, value, completed);
+        endcase
+      end
+      begin
+        wait (reg_req === 1'b1);
+        repeat (offset) @(negedge clk_core);
+        phase = {reg_req !== 1'b1, reg_ack === 1'b1};
+        case (kind)
+          0: core_reset_now(32, 0);
+          1: reg_reset_now();
+          default: begin
+            fork
+              core_reset_now(32, 0);
+              reg_reset_now();
+            join
+          end
+        endcase
+      end
+    join
+    finished = completed;
+
+    // the access itself
+    if (kind == 0 && !completed) begin
+      fail_always($sformatf("%s: the access did not end", where));
+    end
+    if (access == 0 && completed && value !== ID_VALUE && !(kind == 0 && value === RESET_READ)) begin
+      fail_always($sformatf("%s: read 0x%08h", where, value));
+    end
+    if (kind == 0 && access == 0) begin
+      read_answers[(value === ID_VALUE) ? 1 : 0]++;
+      if (value === ID_VALUE && first_answered < 0) begin
+        first_answered = offset;
+      end
+    end
+
+    // the first access after the reset
+    if (kind != 1) begin
+      wait_out_of_reset();
+      settle_register_side();
+    end
+    case (access)
+      0: reg_check(ADDR_ID, value);
+      1: begin
+        if (kind == 1) begin
+          reg_access(0, ADDR_SCRATCH, 32'h0, value, completed);
+          if (!completed || (value !== written && (value !== old_value || finished))) begin
+            fail_always($sformatf("%s: SCRATCH then reads 0x%08h, old_value 0x%08h, written 0x%08h", where, value,
+                                  old_value, written));
+          end
+          model.scratch = value;
+        end else begin
+          reg_check(ADDR_SCRATCH, value);
+        end
+      end
+      default: reg_check(ADDR_STATUS, value);
+    endcase
+  endtask
+
+  // Every core cycle of a register read and write meets a core reset, a register reset, and both at once, each at
+  // its minimum length, and a core reset meets every cycle of a CONTROL write
+  task automatic test_handshake_resets();
+    int ack_rise;
+    int ack_fall;
+    int phases [3][3][4];
+
+    wait_out_of_reset();
+    settle_register_side();
+    measure_access(ack_rise, ack_fall);
+    $display("[%0d] %s: reg_ack rises %0d and falls %0d core cycles after reg_req rises", edge_count, test_name,
+             ack_rise, ack_fall);
+    if (ack_fall < ack_rise || ack_fall > 100) begin
+      fail_always($sformatf("handshake of %0d cycles out of range", ack_fall));
+    end
+    foreach (phases[kind, access, phase]) begin
+      phases[kind][access][phase] = 0;
+    end
+    read_answers = '{0, 0};
+    first_answered = -1;
+
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int access = 0; access < 3; access++) begin
+        if (access == 2 && kind != 0) begin
+          continue;
+        end
+        for (int offset = 0; offset <= ack_fall; offset++) begin
+          int phase;
+          reset_case(kind, access, offset, phase);
+          phases[kind][access][phase]++;
+        end
+        $display("[%0d] %s: %s against %s at offsets 0 to %0d: %0d with the request waiting, %0d with reg_ack high, %0d with reg_ack falling, %0d after the handshake",
+                 edge_count, test_name, (kind == 0) ? "core reset" : ((kind == 1) ? "register reset" : "both resets"),
+                 (access == 0) ? "an ID read" : ((access == 1) ? "a SCRATCH write" : "a CONTROL write"), ack_fall,
+                 phases[kind][access][0], phases[kind][access][1], phases[kind][access][3], phases[kind][access][2]);
+        for (int phase = 0; phase < 4; phase++) begin
+          if (phase != 2 && phases[kind][access][phase] == 0) begin
+            fail_always($sformatf("no reset in handshake phase %0d for kind %0d and access %0d", phase, kind,
+                                  access));
+          end
+        end
+      end
+    end
+    $display("%s: ID reads under a core reset: %0d answered 0xFFFF_FFFF, %0d answered the ID, the first at offset %0d",
+             test_name, read_answers[0], read_answers[1], first_answered);
+    check_registers();
+  endtask
+
   // A 4096-wide picture ending in a 112-line row, then the next picture, 3840 wide, from lane 3 on. Lane 2
   // reads the above row at CTU columns 16 to 31, and lane 3 codes a first row at the left picture edge.
   task automatic test_pictures();
@@ -1673,9 +1962,11 @@ module chroma_stage_tb;
     case (name)
       "workload": return 30000;
       "mbist": return 30000;
+      "mbist_faults": return 45000;
       "mbist_traffic": return 50000;
       "resets": return 40000;
       "reg_resets": return 60000;
+      "handshake_resets": return 150000;
       "pictures": return 45000;
       "backpressure": return 55000;
       "blocks": return 25000;
@@ -1691,9 +1982,11 @@ module chroma_stage_tb;
     case (name)
       "workload": test_workload();
       "mbist": test_mbist();
+      "mbist_faults": test_mbist_faults();
       "mbist_traffic": test_mbist_traffic();
       "resets": test_resets();
       "reg_resets": test_reg_resets();
+      "handshake_resets": test_handshake_resets();
       "pictures": test_pictures();
       "backpressure": test_backpressure();
       "blocks": test_blocks();
@@ -1808,6 +2101,11 @@ module chroma_stage_tb;
     $display("%s: seed %0d, clk_core %0.5f ns, clk_reg %0.3f ns at phase %0.3f ns", test_name, seed, period_ns,
              REG_PERIOD_NS, reg_phase_ns);
 
+    // outputs before the first edge, which show the start state of the flops
+    #(core_low_ns / 2.0);
+    start_ones = $countones({luma_ready, wb_ready, fetch_req_ready, fetch_rsp_valid, fetch_rsp_tag, fetch_rsp_data,
+                             reg_ack, reg_rdata, mbist_done, mbist_fail});
+
     // both resets from power-up, long enough for either clock
     running = 1;
     enter_core_reset();
@@ -1819,6 +2117,9 @@ module chroma_stage_tb;
     awaiting_readies = 1;
     in_core_reset = 0;
     outputs_judged = 1;
+
+    $display("%s: start state: %0d of %0d output bits high before the first edge, %0d of %0d macros held data at their first edge",
+             test_name, start_ones, 4 * N + 164 * N + 35, macro_fault_pkg::nonzero, macro_fault_pkg::counted);
 
     run_test(test_name);
     finish_test();
