@@ -587,6 +587,29 @@ stage-ir-spread-fault: $(STAGE_FINAL)
 	@echo "stage-ir-spread failed on every planted fault, as it must"
 
 # ---------------------------------------------------------------------------
+# Bench runs in the simulator, in four states from X, or with RANDOM_START=N
+# from a random start of the design's flops and macro words:
+# make bench-sim BENCH_TEST=mbist_faults BENCH_SEED=2
+
+BENCH_SIM    := $(BUILD)/bench_sim
+BENCH_TEST   ?= workload
+BENCH_SEED   ?= 1
+RANDOM_START ?=
+BENCH_MODELS := $(filter-out tb/models/macro_fault_pkg.v,$(wildcard tb/models/*.v))
+BENCH_FILES   = $(BENCH_MODELS) $(STAGE_RTL) $(shell cat tb/chroma_stage_tb.f)
+BENCH_RUN     = $(if $(RANDOM_START),$(call simulate_random,chroma_stage_tb,$(RANDOM_START),chroma_stage),$(call simulate,chroma_stage_tb))
+BENCH_LOG     = $(BENCH_SIM)/$(BENCH_TEST)_$(BENCH_SEED)$(if $(RANDOM_START),_random_$(RANDOM_START)).log
+
+.PHONY: bench-sim
+bench-sim:
+	mkdir -p $(BENCH_SIM)
+	printf '%s\n' $(abspath $(BENCH_FILES)) > $(BENCH_SIM)/files.f
+	@echo "Running test $(BENCH_TEST), seed $(BENCH_SEED)$(if $(RANDOM_START), from random start $(RANDOM_START)) in the simulator"
+	$(subst {files},$(abspath $(BENCH_SIM))/files.f,$(BENCH_RUN)) +test=$(BENCH_TEST) +seed=$(BENCH_SEED) \
+	  > $(BENCH_LOG) 2>&1; status=$$?; grep -E 'start state|errors \(|^BENCH' $(BENCH_LOG); \
+	  [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(BENCH_LOG) && ! grep -q '^BENCH FAIL' $(BENCH_LOG)
+
+# ---------------------------------------------------------------------------
 # Gate-level simulation: every scan chain shifted, and the control outputs
 # after reset in four states
 
