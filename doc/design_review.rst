@@ -66,17 +66,17 @@ First review
      - A core reset during a register read returns reset data with reg_ack, or repeats the access after the reset.
      - high
      - core-in-reset flag synchronized into clk_reg; open access ended with 0xFFFF_FFFF; core acts only on a request that rises after its reset
-     - ``test=reg_resets``: core reset at each cycle of a read, write
+     - ``test=handshake_resets``: core reset, register reset and both at every core cycle of a read and a write; ``test=reg_resets`` in the partition's bench
    * - R11
      - Synchronous resets do not reach flops behind a closed clock gate, and MBIST commands do not pass gated macro input flops.
      - high
      - every gate's enable includes its reset and MBIST active; test enable from ``scan_en``
-     - four-state simulation from closed gates; ``test=resets``; ``test=mbist``
+     - four-state simulation from closed gates; ``test=resets``, from a random start at the top; ``test=mbist``
    * - R12
      - The MBIST controller leaves reset before the lanes, so the first March writes reach a lane still in reset.
      - high
      - the top's core logic leaves reset with the last lane
-     - ``test=mbist``: MBIST as the first access after each reset
+     - ``test=mbist``: MBIST as the first access after each reset, also the first part of ``test=mbist_faults``
 
 Second review
 -------------
