@@ -137,6 +137,8 @@ module chroma_stage_tb;
 
   // register host
   int          reg_req_edge;
+  int          reg_ack_edge;
+  int          ack_after_release;
   int          read_answers [2];
   int          start_ones;
   int          first_answered;
@@ -821,6 +823,7 @@ module chroma_stage_tb;
       end
     end
     read_data = reg_rdata;
+    reg_ack_edge = edge_count;
     reg_req = 1'b0;
 
     // wait for the acknowledge to fall
@@ -1704,9 +1707,19 @@ module chroma_stage_tb;
     join
     finished = completed;
 
-    // the access itself
+    // The register side answers an open access while it still sees the core in reset, which lasts about three
+    // clk_reg cycles past the release. One more cycle is allowed for the synchronizer's phase.
     if (kind == 0 && !completed) begin
       fail_always($sformatf("%s: the access did not end", where));
+    end
+    if (kind == 0 && completed && phase == 0) begin
+      if (reg_ack_edge - core_release_edge > ack_after_release) begin
+        ack_after_release = reg_ack_edge - core_release_edge;
+      end
+      if (reg_ack_edge - core_release_edge > 32) begin
+        fail_always($sformatf("%s: reg_ack rose %0d core cycles after the core reset ended", where,
+                              reg_ack_edge - core_release_edge));
+      end
     end
     if (access == 0 && completed && value !== ID_VALUE && !(kind == 0 && value === RESET_READ)) begin
       fail_always($sformatf("%s: read 0x%08h", where, value));
@@ -1761,6 +1774,7 @@ module chroma_stage_tb;
     end
     read_answers = '{0, 0};
     first_answered = -1;
+    ack_after_release = -1000;
 
     for (int kind = 0; kind < 3; kind++) begin
       for (int access = 0; access < 3; access++) begin
@@ -1786,6 +1800,8 @@ module chroma_stage_tb;
     end
     $display("%s: ID reads under a core reset: %0d answered 0xFFFF_FFFF, %0d answered the ID, the first at offset %0d",
              test_name, read_answers[0], read_answers[1], first_answered);
+    $display("%s: under a core reset, reg_ack rose at the latest %0d core cycles after the release", test_name,
+             ack_after_release);
     check_registers();
   endtask
 
