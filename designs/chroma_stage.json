@@ -55,6 +55,7 @@
   "bench": {
     "top": "chroma_stage_tb",
     "files": [
+      "tb/models/macro_fault_pkg.v",
       "model/chroma_lane_model_pkg.sv",
       "model/chroma_stage_model_pkg.sv",
       "tb/chroma_stage_stim_pkg.sv",
@@ -63,10 +64,10 @@
     "inc": [],
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=mbist +seed=2",
+      "+test=mbist_faults +seed=2",
       "+test=mbist_traffic +seed=3",
-      "+test=resets +seed=4",
-      "+test=reg_resets +seed=5",
+      "+test=resets +seed=4 +verilator+rand+reset+2 +verilator+seed+404",
+      "+test=handshake_resets +seed=5",
       "+test=pictures +seed=6",
       "+test=backpressure +seed=7",
       "+test=blocks +seed=8",
