@@ -46,12 +46,19 @@ stage-route-17              next       GDS, full sign-off   0.0       0         
                                        (OPEN: ir, tool)                                                              in every mode
 lane-synth-ds4              bc12a63    synthesis with       -8 (est)  n/a        n/a          n/a             n/a    13,571 (38,432 cells)
                                        ``DS_WIDTH`` 4
+clean-signoff-1             bc12a63    ``make signoff``     n/a       n/a        n/a          n/a             n/a    stopped in the lane's
+                                       from a clean                                                                  sign-off (Clean-checkout
+                                       checkout                                                                      sign-off)
+stage-route-18              cf57276    GDS, sign-off        +1.6      0          +7.6 (FF)    none            0      drop 1.67% and 1.55%
+                                       slack and ir                                                                  (sign-off)
 ==========================  =========  ===================  ========  =========  ===========  ==============  =====  ====================
 
 Run lane-synth-ds4 synthesized a copy of the frozen RTL with ``DS_WIDTH`` set to 4, only to size that setting. It
 gives 38,432 cells and 13,501 registers, against 38,620 and 13,597 at ``DS_WIDTH`` 8.
 
-Rows whose commit reads next ran on the scripts of the commit that adds the hold ECO, which lands them.
+Rows whose commit reads next ran on the scripts of the commit that adds the hold ECO, which lands them. Stage-route-18
+ran on the scripts of cf57276, with the lane of lane-route-5 (Top clock tree, routing and sign-off, Drop check and scan
+order).
 Routed runs give the flow's own final slack after its extraction unless the sign-off command is named; DRC is the
 router's count. The runs after lane-route-1 used scripts that were committed with or just after the named commit; stage-route-8
 and 9 used the scripts of the commit that follows 39f10a1.
