@@ -7,7 +7,7 @@ pins are the M9 straps. Luma ports are placed on the west edge, write-back and f
 register port, resets, ``clk_reg``, scan and MBIST status on the north edge. Each lane's pins sit beside the slot of
 its partition, which holds lanes 0, 5, 1, 4, 2 and 3 from north to south. The ports and registers are specified in
 the interface document (Chroma staging block interface). These notes give what you need to place the block in the
-chip. Figures are taken from the layout of run stage-route-17 with the partition of lane-route-5, unless another run
+chip. Figures are taken from the layout of run stage-route-18 with the partition of lane-route-5, unless another run
 is named.
 
 Clocks
@@ -21,11 +21,13 @@ clock          period     edge   layer  pin centre (um)      mean insertion dela
 ``clk_core``   841.75 ps  east   M4     (249.222, 389.388)   416.1 ps and 256.5 ps at the top's own
                                                              registers, 413.9 to 437.6 ps and 253.4 to
                                                              277.4 ps in the six partitions
-``clk_reg``    6.734 ns   north  M5     (116.460, 779.718)   75.3 ps and 45.2 ps
+``clk_reg``    6.734 ns   north  M5     (117.036, 779.718)   75.3 ps and 45.2 ps
 =============  =========  =====  =====  ===================  ==============================================
 
 The insertion delays come from the clock report of stage-route-17 on the sign-off parasitics (runs: Top clock tree,
-routing and sign-off, Clock report and drop of stage-route-17). The sign-off command gives a mean of 314.5 ps at TT.
+routing and sign-off, Clock report and drop of stage-route-17), where the sign-off command gave a mean of 314.5 ps at
+TT. Neither the clock report nor the sign-off command's clocks check was run again on stage-route-18, so the clock
+figures in this section are those of stage-route-17.
 Port budgets count from the mean clock arrival at the block's registers, so your tree must deliver ``clk_core`` to
 the pin early by the insertion delay relative to the registers that exchange data with the block. Note that the
 insertion delay moves by about 160 ps between SS and FF, which your own tree must track or your budgets must cover.
@@ -45,13 +47,17 @@ The block is fed over its M9 straps, which are also its supply pins. You connect
 ==========  ===========  ===========  ======================  =========================================
 layer       width (um)   pitch (um)   direction               straps
 ==========  ===========  ===========  ======================  =========================================
-M9          1.6          21.6         vertical, full height   12 VDD at x = 7.74 + 21.6 n, 12 VSS at
-                                                              x = 4.54 + 21.6 n (n = 0 to 11)
-M8          1.6          10.8         horizontal              joined to M9 and M7
+M9          1.6          19.8         vertical, full height   13 VDD at x = 7.384 + 19.8 n, 13 VSS at
+                                                              x = 4.184 + 19.8 n (n = 0 to 12)
+M8          1.2          5.4          horizontal              144 VDD at y = 6.94 + 5.4 n, 144 VSS at
+                                                              y = 4.54 + 5.4 n (n = 0 to 143), joined
+                                                              to M9 and M7
 M7          0.544        5.4          vertical                joined to the partitions' M6 straps
 ==========  ===========  ===========  ======================  =========================================
 
-The M9 straps run from y = 0.53 to 779.23 um. The static drop limit of 3% per rail (21 mV at 0.70 V) is shared out
+The M9 straps run from y = 0.53 um to 779.74 um (VDD) and 779.23 um (VSS). The M9 pair with n = 6 (VSS at x =
+122.984 um, VDD at x = 126.184 um) is centred on the partitions' middle line at x = 124.584 um, and so is a pair of
+M7 straps (VSS at 124.040 um, VDD at 125.128 um). The static drop limit of 3% per rail (21 mV at 0.70 V) is shared out
 as 1.0% inside a partition and 2.0% at the top, because the two drops add. Both drop analyses hold every point of
 the M9 straps at the supply, so the 3% covers the block from its M9 straps down. Any drop in your grid, package and
 bumps ahead of the straps comes on top of it.
@@ -60,15 +66,16 @@ bumps ahead of the straps comes on top of it.
 level                     VDD         VSS         source
 ========================  ==========  ==========  ====================================================
 partition (limit 1.0%)    0.573%      0.662%      sign-off command, lane-route-5
-top (limit 2.0%)          1.391%      1.381%      project's own solver (``make stage-ir-spread``),
-                                                  stage-route-17
-sum (limit 3.0%)          1.96%       2.04%       the two rows above
+top (limit 2.0%)          1.675%      1.546%      sign-off command, stage-route-18
+sum (limit 3.0%)          2.25%       2.21%       the two rows above
 ========================  ==========  ==========  ====================================================
 
 The block draws 997 mA from each rail in this analysis, with 165.6 mA for each partition (115.9 mW each at the
-partition's sign-off power). The sign-off command's own drop check at the top reads 3.81% on VDD and 3.80% on VSS,
-because it draws each partition's whole current at one node at its centre. That check is open as a tool fault. The
-own solver shares each partition's current over its M6 supply pins as the partition's own run feeds them.
+partition's sign-off power). The sign-off command spreads each partition's current over the partition's 22 M6 pins
+of the rail and draws each pin's share at the point of the pin under the partition's middle line, which is why the
+M7 and M9 pairs are centred on that line. The worst points lie on it, in ``u_lane5`` at y = 574.32 um for VDD and in
+``u_lane2`` at y = 192.07 um for VSS. The project's own solver was not run on stage-route-18, so the top's row is the
+command's figure.
 
 Reset
 -----
@@ -132,8 +139,10 @@ Scan
 ----
 
 The block has eight scan chains. Top chain ``k`` runs from ``scan_in[k]`` through chain ``k`` of ``u_lane0`` to
-``u_lane5`` in that order, as the RTL joins them, then through the top's own segment to ``scan_out[k]``. Every flop
-is a scan flop with synchronous reset, and every clock gate is an ICG whose test enable is ``scan_en``.
+``u_lane5`` in that order, as the RTL joins them, then through the top's own segment to ``scan_out[k]``. The top's own
+segment starts at the south end of the stack and runs up to the north strip, where it ends beside the flops of
+``clk_reg``. Every flop is a scan flop with synchronous reset, and every clock gate is an ICG whose test enable is
+``scan_en``.
 
 =============================  ======================================================================
 item                           value
@@ -148,10 +157,11 @@ lockup latches                 8 per chain, 64 in all: one at the end of each pa
                                other and one at its end
 =============================  ======================================================================
 
-The lengths come from the scan stitch of the placements behind lane-route-5 and stage-route-17, and the latch count
-from the layout of stage-route-17. The lockup latches are transparent while the clock is low, so every segment end
-launches at the falling edge and ``scan_out[k]`` changes half a shift cycle after the rising edge. A lockup latch adds
-no shift cycle.
+The lengths come from the scan stitch of the placements behind lane-route-5 and stage-route-18. The latch count is
+taken from the layouts of the same runs, with 8 latches in the partition and 16 at the top. In stage-route-18 every
+lockup latch of the top lies within 9 um of the flop or buffer that drives it (at most 8.4 um, as x plus y offset
+between cell origins). The lockup latches are transparent while the clock is low, so every segment end launches at the
+falling edge and ``scan_out[k]`` changes half a shift cycle after the rising edge. A lockup latch adds no shift cycle.
 
 During test, hold ``scan_mode`` high. It replaces the synchronized resets by the reset pins and enables the scan
 outputs. Raise ``scan_en`` to shift, which makes every flop load its scan input and opens every clock gate, and
@@ -184,9 +194,10 @@ ports                       clock        input delay                    output d
 Each reset pin is bounded by one period of its clock to the first stage of its synchronizer, without a hold check.
 These budgets hold in the ``func`` and ``mbist`` modes. In ``shift`` every port keeps its share of the 10 ns period, the scan
 ports and both resets take 40% (4 ns), and the resets are timed as ordinary inputs. Every input is assumed to be
-driven by a ``BUFx4_ASAP7_75t_L`` and every output to load 4 fF. In the sign-off slack of stage-route-17 the worst
-output path has +42.7 ps of setup at SS (``fetch_rsp_data``), and the block's worst hold path, +2.1 ps at FF, runs
-from the pin ``fetch_req_y[9]`` into ``u_lane1``.
+driven by a ``BUFx4_ASAP7_75t_L`` and every output to load 4 fF. In the sign-off slack of stage-route-18 the worst
+setup path at SS in the ``func`` and ``mbist`` modes runs from the pin ``luma_hdr[28]`` into ``u_lane1``, at +1.6 ps.
+The worst output path has +48.1 ps of setup at SS (``fetch_rsp_data[550]`` from ``u_lane3``), and the block's worst
+hold path, +7.6 ps at FF, runs from the pin ``reg_addr[7]`` into ``u_reg_target``.
 
 What was not checked
 --------------------
@@ -197,9 +208,8 @@ What was not checked
 * The SRAM and register file views of the kit have one Liberty each, at 0.70 V and 25 C, which every corner uses.
   Timing of the macro paths at SS and FF, and the macros' share of the power, rest on those views and are
   estimates.
-* The sign-off command's drop check at the top is open (3.81% by its single-node model, stage-route-17), and the
-  top is not signed off. The own solver's figure of 1.39% stands in for it. Its current sharing follows the
-  partition's own drop run and crowds the current more than the real grid would.
+* On stage-route-18 the sign-off command was run for slack and drop only, and the top is not signed off. Its other
+  checks, the clock report and the project's own drop solver were not run on that layout.
 * The project's clock report of stage-route-17 places 15 flops of ``u_lane1`` 30.2 ps from the mean of the top's own
   registers at SS, 0.2 ps over its 30 ps window. The sign-off command's clocks check passes on the same layout.
 * The kit has no antenna rules, so no antenna check was run.
