@@ -1,35 +1,44 @@
 CI sign-off excerpt
 ===================
 
-The CI script on a clean clone of commit 39f10a1, with an empty home folder, passed all eleven steps in 1,430 s of
-step time, while two sign-off runs shared the machine. These are the sign-off command's lines from that run. Every
-verdict is PARTIAL, because CI runs only some checks.
+The CI script on a clean clone of commit 9385d3f, with an empty home folder, passed all eleven steps in 1,208 s of wall
+time (20 minutes), while the release sign-off run clean-signoff-2 shared the machine at six threads, so this is not a
+quiet-machine figure. The two levels' function checks and the layout steps now run side by side on 5, 5 and 4 pinned
+cores; the run before that change (commit 9146c39) took 2,446 s with the steps one after another, also beside a
+sign-off run. The top's function checks set the time (1,207 s, of which 998 s of mutants on the bench with the MBIST
+fault, handshake reset and random-start runs); the lane's took 798 s and the layout steps 1,076 s in all.
+
+These are the sign-off command's lines from that run. Every verdict is PARTIAL, because CI runs only some checks.
 
 ::
 
   lane function (--only lock,design,bench,coverage,mutants)
-  PASS  bench        15 of 15 items passed, 79 s
-  PASS  coverage     3 of 3 items passed, 83 s
-  PASS  mutants      2 of 2 items passed, 307 s
+  PASS  bench        15 of 15 items passed, 242 s
+  PASS  coverage     3 of 3 items passed, 253 s
+  PASS  mutants      2 of 2 items passed, 795 s
   figures: bench_ctu_luma_cycles=512 bench_fetch_cycles_per_response=1 bench_fetch_latency_cycles=6
            bench_cycles=13287 bench_mbist_cycles=2708
 
   top function (--only lock,design,bench,coverage,mutants)
-  PASS  bench        16 of 16 items passed, 74 s
-  PASS  coverage     3 of 3 items passed, 79 s
-  PASS  mutants      2 of 2 items passed, 690 s
+  PASS  bench        16 of 16 items passed, 177 s
+  PASS  coverage     3 of 3 items passed, 206 s
+  PASS  mutants      2 of 2 items passed, 1204 s
 
   lane early, on the placed DEF
-  PASS  placement    2 of 2 items passed, 7 s
-  PASS  constrained  26 of 26 items passed, 246 s
-  PASS  sdc          29 of 29 items passed, 247 s
+  PASS  placement    2 of 2 items passed, 15 s
+  PASS  constrained  26 of 26 items passed, 659 s
+  PASS  sdc          29 of 29 items passed, 662 s
 
   top early, on the synthesized netlist against views of the placed lane
-  PASS  constrained  26 of 26 items passed, 63 s
-  PASS  exceptions   3 of 3 items passed, 63 s
-  PASS  sdc          30 of 30 items passed, 66 s
+  PASS  constrained  26 of 26 items passed, 155 s
+  PASS  exceptions   3 of 3 items passed, 153 s
+  PASS  sdc          30 of 30 items passed, 170 s
 
-The other steps are the project's own: lane placement (57 s), the placed checks, equivalence of the placed netlist
-by the equivalence checker (exit 0 in 20 s, its line in Tool log excerpts, Equivalence of the placed lane in CI), the
-floorplan and scan check, the layout targets of the placed lane with their planted
-faults, and the scan shift and four-state simulations with theirs (15 s).
+The coverage of that run is 99.9% of lines and 99.5% of branches for the lane, and 99.9% and 99.4% for the top; the
+mutant check caught 86.7% of all mutants and 90% of control mutants for the lane, and 90% and 95% for the top.
+
+
+The other steps are the project's own: lane placement (126 s), the placed checks, equivalence of the placed netlist
+by the equivalence checker (35 s; an earlier run's line stands in Tool log excerpts, Equivalence of the placed lane in
+CI), the floorplan and scan check, the layout targets of the placed lane with their planted faults, and the scan
+shift and four-state simulations with theirs (30 s).
