@@ -51,6 +51,9 @@ clean-signoff-1             bc12a63    ``make signoff``     n/a       n/a       
                                        checkout                                                                      sign-off)
 stage-route-18              cf57276    GDS, sign-off        +1.6      0          +7.6 (FF)    none            0      drop 1.67% and 1.55%
                                        slack and ir                                                                  (sign-off)
+clean-signoff-2             c9e1ee9    ``make signoff``,    +1.6      0          +7.6 (FF)    none            0      release 1.0; flat
+                                       SIGNOFF PASS at                                                               setup -2.9 ps open
+                                       both levels                                                                   (Clean-checkout sign-off)
 ==========================  =========  ===================  ========  =========  ===========  ==============  =====  ====================
 
 Run lane-synth-ds4 synthesized a copy of the frozen RTL with ``DS_WIDTH`` set to 4, only to size that setting. It
@@ -65,4 +68,5 @@ and 9 used the scripts of the commit that follows 39f10a1.
 
 Records: lane placement (Lane placement at the real clock), top placement (Top placement), lane routing (Lane clock
 tree, routing and sign-off), top routing (Top clock tree, routing and sign-off), testbench and mutants (Testbench and
-mutant runs), this session's sign-off output (Sign-off excerpts, this session).
+mutant runs), the clean-checkout runs (Clean-checkout sign-off), and the release run's sign-off output (Sign-off
+excerpts, release run).

@@ -21,16 +21,16 @@ chroma_stage,bench_cycles,13287
 chroma_stage,bench_fetch_cycles_per_response,1
 chroma_stage,bench_fetch_latency_cycles,6
 chroma_stage,bench_mbist_cycles,2708
-chroma_stage,cell_area_um2,882.863
+chroma_stage,cell_area_um2,916.528
 chroma_stage,core_area_um2,193256
 chroma_stage,die_area_um2,194366
 chroma_stage,excepted_endpoints,698
 chroma_stage,exceptions,15
-chroma_stage,hold_slack_ns,0.002091
+chroma_stage,hold_slack_ns,0.007626
 chroma_stage,max_delays_ns,7.57575
 chroma_stage,period_ns,0.84175
-chroma_stage,power_mw,697.964
-chroma_stage,setup_slack_ns,0
+chroma_stage,power_mw,698.047
+chroma_stage,setup_slack_ns,0.001642
 chroma_stage,synth_cells,1282
 chroma_stage,timed_endpoints,14939
-chroma_stage,wire_length_um,156218
+chroma_stage,wire_length_um,149061
