@@ -74,8 +74,9 @@ The block draws 997 mA from each rail in this analysis, with 165.6 mA for each p
 partition's sign-off power). The sign-off command spreads each partition's current over the partition's 22 M6 pins
 of the rail and draws each pin's share at the point of the pin under the partition's middle line, which is why the
 M7 and M9 pairs are centred on that line. The worst points lie on it, in ``u_lane5`` at y = 574.32 um for VDD and in
-``u_lane2`` at y = 192.07 um for VSS. The project's own solver was not run on stage-route-18, so the top's row is the
-command's figure.
+``u_lane2`` at y = 192.07 um for VSS. The release run clean-signoff-2, whose top layout equals stage-route-18's, gives
+the same figures; the project's own solver, which spreads each partition's current along its pins, reads 1.13% and
+1.01% there.
 
 Reset
 -----
@@ -208,8 +209,10 @@ What was not checked
 * The SRAM and register file views of the kit have one Liberty each, at 0.70 V and 25 C, which every corner uses.
   Timing of the macro paths at SS and FF, and the macros' share of the power, rest on those views and are
   estimates.
-* On stage-route-18 the sign-off command was run for slack and drop only, and the top is not signed off. Its other
-  checks, the clock report and the project's own drop solver were not run on that layout.
-* The project's clock report of stage-route-17 places 15 flops of ``u_lane1`` 30.2 ps from the mean of the top's own
-  registers at SS, 0.2 ps over its 30 ps window. The sign-off command's clocks check passes on the same layout.
+* The release run clean-signoff-2 (commit c9e1ee9) signs off both levels, and its layouts equal those of
+  lane-route-5 and stage-route-18. Flat timing across both levels misses setup at SS by 2.9 ps on two port paths
+  (``luma_hdr[25]`` and ``fetch_rsp_data[550]``), which the sign-off command meets on the partition's views. Budget
+  those ports with that margin in mind.
+* The project's clock report of stage-route-17 placed 15 flops of ``u_lane1`` 0.2 ps outside its 30 ps window. On
+  the release run every flop lies inside it, the partitions' means 0.4 to 16.2 ps after the top's own at SS.
 * The kit has no antenna rules, so no antenna check was run.
