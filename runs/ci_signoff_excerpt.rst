@@ -8,7 +8,11 @@ cores; the run before that change (commit 9146c39) took 2,446 s with the steps o
 sign-off run. The top's function checks set the time (1,207 s, of which 998 s of mutants on the bench with the MBIST
 fault, handshake reset and random-start runs); the lane's took 798 s and the layout steps 1,076 s in all.
 
-These are the sign-off command's lines from that run. Every verdict is PARTIAL, because CI runs only some checks.
+On a quiet machine, with nothing else running, a clean clone of commit 7361589 with a new, empty home folder passed
+all eleven steps in 1,127 s of wall time (18 minutes 47 s of the shell's clock): the top's function checks 1,127 s
+(mutants 1,121 s), the lane's 746 s, and the layout steps 992 s.
+
+These are the sign-off command's lines from the run on 9385d3f. Every verdict is PARTIAL, because CI runs only some checks.
 
 ::
 
