@@ -327,12 +327,21 @@ $(STAGE_RESULTS)/5_route.odb: $(STAGE)/route.hash | $(STAGE_RESULTS)/4_cts.odb
 
 stage-final: $(STAGE)/final.gds
 
-# The hold ECO: for each mode, one session at the slow corner lists the pins
-# short of setup; then for each mode one at the fast corner buffers the pins
-# short of hold, each on the last one's result, between the fill step (a copy, since the top
-# has no metal fill) and the final report.  A pin short of setup in any mode
+# The ECOs between the fill step (a copy, since the top has no metal fill)
+# and the final report, each session on the last one's result.  First the
+# setup ECO: in each functional mode, a session at the slow corner gives the
+# top's LVT cells on paths under STAGE_SETUP_MARGIN their SLVT twins.  The
+# margin covers flat timing, which read the fetch response outputs up to
+# 11.3 ps worse than this session does on the partition's view
+# (stage-route-19), and an input path 4.6 ps worse than the sign-off command
+# (clean-signoff-2).  Then the hold ECO: for each mode, one session at the slow
+# corner lists the pins short of setup; then for each mode one at the fast
+# corner buffers the pins short of hold.  A pin short of setup in any mode
 # gets a buffer only where its hold slack is negative.
-STAGE_ECO_FILES  = flow/common/eco_hold.tcl
+STAGE_ECO_FILES  = flow/common/eco_setup.tcl flow/common/eco_hold.tcl
+STAGE_SETUP_MODES := func mbist
+STAGE_SETUP_MARGIN ?= 15
+STAGE_SETUP_SWAPS  ?= 200
 STAGE_ECO_MODES := func mbist shift
 STAGE_ECO_MARGIN ?= 8
 STAGE_ECO_GUARD  ?= 80
@@ -349,13 +358,25 @@ stage_eco = ECO_LIBS="$(call corner_libs,$(2)) $(MACRO_LIBS) $(PROJECT_ROOT)/$(L
   ECO_SETUP_SCAN=$(if $(filter SS,$(2)),1,0) \
   ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M4-M7 ECO_LAYER_ADJUSTMENT=0.3
 
+# $(1) mode
+stage_setup_eco = ECO_LIBS="$(call corner_libs,SS) $(MACRO_LIBS) $(PROJECT_ROOT)/$(LANE)/chroma_lane_SS.lib" \
+  ECO_DB=$(STAGE_RESULTS)/6_1_fill.odb ECO_SDC=constraints/chroma_stage_$(1).sdc \
+  ECO_OUT=$(STAGE_RESULTS)/6_1_setup_$(1).odb ECO_REPORT=$(STAGE)/eco/setup_$(1).txt \
+  ECO_SETUP_MARGIN=$(STAGE_SETUP_MARGIN) ECO_MAX_SWAPS=$(STAGE_SETUP_SWAPS)
+
 $(STAGE)/eco.hash: $(STAGE)/route.hash FORCE
-	$(call content_hash,$@,$(STAGE)/route.hash $(STAGE_ECO_FILES),$(STAGE_ECO_MODES) $(STAGE_ECO_MARGIN) $(STAGE_ECO_GUARD) $(STAGE_ECO_GUARD_MARGIN) $(STAGE_ECO_BUFFER) $(STAGE_ECO_SMALL_BUFFER))
+	$(call content_hash,$@,$(STAGE)/route.hash $(STAGE_ECO_FILES),$(STAGE_SETUP_MODES) $(STAGE_SETUP_MARGIN) $(STAGE_SETUP_SWAPS) $(STAGE_ECO_MODES) $(STAGE_ECO_MARGIN) $(STAGE_ECO_GUARD) $(STAGE_ECO_GUARD_MARGIN) $(STAGE_ECO_BUFFER) $(STAGE_ECO_SMALL_BUFFER))
 
 $(STAGE)/final.gds: $(STAGE)/eco.hash $(LANE)/final.gds | $(STAGE_RESULTS)/5_route.odb
 	@echo "Final layout of chroma_stage"
 	$(STAGE_ORFS) do-6_1_fill do-6_1_fill.sdc
 	@mkdir -p $(STAGE)/eco
+	@$(foreach mode,$(STAGE_SETUP_MODES),\
+	echo "Setup ECO of chroma_stage in $(mode)"; \
+	$(call stage_setup_eco,$(mode)) $(PNR) flow/common/eco_setup.tcl > $(STAGE)/eco/setup_$(mode).log 2>&1 \
+	  || { tail -20 $(STAGE)/eco/setup_$(mode).log; exit 1; }; \
+	tail -1 $(STAGE)/eco/setup_$(mode).txt; \
+	cp $(STAGE_RESULTS)/6_1_setup_$(mode).odb $(STAGE_RESULTS)/6_1_fill.odb; )
 	@$(foreach mode,$(STAGE_ECO_MODES),\
 	$(call stage_eco,$(mode),SS) $(PNR) flow/common/eco_hold.tcl > $(STAGE)/eco/$(mode)_SS.log 2>&1 \
 	  || { tail -20 $(STAGE)/eco/$(mode)_SS.log; exit 1; }; \

@@ -46,10 +46,14 @@ proc eco_extract {} {
   extract_parasitics -for_timing -ext_model_file $::rules
 }
 
+# Wires first, then the constraints: the reference register of the port
+# budgets is the one nearest the mean clock arrival when they are read.  Read
+# before the extraction, they moved the port paths of stage-route-18 by 18 ps
+# against the same paths timed on the sign-off command's parasitics.
+eco_extract
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
-eco_extract
 
 set margin $::env(ECO_MARGIN)
 set block [ord::get_db_block]
