@@ -54,6 +54,11 @@ stage-route-18              cf57276    GDS, sign-off        +1.6      0         
 clean-signoff-2             c9e1ee9    ``make signoff``,    +1.6      0          +7.6 (FF)    none            0      release 1.0; flat
                                        SIGNOFF PASS at                                                               setup -2.9 ps open
                                        both levels                                                                   (Clean-checkout sign-off)
+stage-route-19              e930a08    setup ECO at 10 ps,  +11.1     0          +7.6 (FF)    none            0      flat setup +0.5 ps
+                            (margin    sign-off slack                                                                (Flat setup at the
+                            10)                                                                                      port paths)
+stage-route-20              e930a08    setup ECO at 15 ps,  +13.3     0          +7.6 (FF)    none            0      flat setup +4.7 ps,
+                                       sign-off slack                                                                hold +7.5 ps
 ==========================  =========  ===================  ========  =========  ===========  ==============  =====  ====================
 
 Run lane-synth-ds4 synthesized a copy of the frozen RTL with ``DS_WIDTH`` set to 4, only to size that setting. It

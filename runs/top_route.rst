@@ -215,3 +215,52 @@ repair buffer, and ``make stage-scan-shift`` passes on all 8 chains (10,234 to 1
 
 The command's slack of stage-route-18 (``--only slack,ir``) passes in every mode. The worst setup path at SS is now a
 port path, ``luma_hdr[28]`` into ``u_lane1``, at +1.6 ps, and hold is +7.6 ps at FF.
+
+Flat setup at the port paths (stage-route-19 and 20)
+----------------------------------------------------
+
+In the release run (clean-signoff-2) flat timing missed setup at SS by 2.9 ps, on ``luma_hdr[25]`` into ``u_lane1``
+through the hold buffer ``hold11238``, and by 1.5 ps on ``fetch_rsp_data[550]`` out of ``u_lane3``. Both runs below
+start from the release layout: they change only the ECO stage of the routed top, so the top's placement and routing
+are the release's, and the partition is the release's (its final DEF and views compare equal).
+
+The hold buffer stays. The router's repair at global route put 701 hold buffers in the top, 437 of them before a
+partition pin, since the partitions' inner flops are clocked after the top's reference register. Timed on the
+partition's fast view with the command's FF parasitics, ``u_lane1/luma_hdr[8]`` (the pin that ``luma_hdr[25]``
+feeds) meets hold by 16.8 ps with the buffer, which adds 17.6 ps there; without it the pin would miss by about 1 ps.
+
+The ECO read its constraints before the extraction. The port budgets count from the register whose clock arrival lies
+nearest the mean when the SDC is read (the command's ``at_mean_arrival``), so the ECO chose that register on unloaded
+wires. Timed on the command's SS parasitics of stage-route-18 with the SDC read first, ``u_lane1/luma_hdr[8]`` read
+-14.04 ps of setup and ``fetch_rsp_data[550]`` +18.61 ps; with the parasitics read first, as the command does, +4.09
+and -7.09 ps. Both ECO scripts now extract first. The flow's own reference after the tree,
+``u_mbist_ctrl.flags[65]``, lies within 0.4 ps of the command's choice at both corners (SS ``u_reg_file.scratch[0]``,
+456.1 ps late against 455.8; FF ``u_mbist_ctrl.mbist_addr[1]``, 281.6 against 281.3).
+
+The new setup ECO (``flow/common/eco_setup.tcl``) runs at SS in each functional mode before the hold ECO. For each
+endpoint under the margin, worst first, it gives the top's LVT cells on the worst path their SLVT twins, the slowest
+stage first, until the path meets the margin. A twin has the same footprint and pins, so no cell moves and no wire
+changes. Clock tree cells and the partitions are left alone.
+
+===============  ======  =======  ====================  =====================  ======================================
+run              margin  swapped  command setup / hold  flat setup at SS       flat worst path
+===============  ======  =======  ====================  =====================  ======================================
+clean-signoff-2  none    0        +1.6 / +7.6 ps        -2.9 ps (5 endpoints)  ``luma_hdr[25]`` into ``u_lane1``
+stage-route-19   10 ps   27       +11.1 / +7.6 ps       +0.5 ps                ``u_lane1`` to ``fetch_rsp_data[288]``
+stage-route-20   15 ps   61       +13.3 / +7.6 ps       +4.7 ps                ``u_lane3`` to ``fetch_rsp_data[550]``
+===============  ======  =======  ====================  =====================  ======================================
+
+The command's figures are ``signoff run --only slack`` on each run. Flat timing read the release partition's netlist
+and parasitics (clean-signoff-2) with each run's top; flat hold stays at +16.4 ps at SS and +7.5 ps at FF in both.
+
+In stage-route-19 the ECO's own session read ``fetch_rsp_data[288]`` at +11.8 ps, above its margin, and flat timing
+read it at +0.5 ps. Over the 25 fetch response outputs that flat timing reads nearest to failing, the session's
+figure less the flat one runs from -5.7 to +11.3 ps: flat timing derates the partition's cells one by one and times
+the rising edge through the partition's output buffer into the top's wire, which the view's arc lumps. The margin of
+stage-route-20 is 15 ps, over the largest gap seen. This is a measured gap on one layout, not a bound.
+
+Stage-route-20 swapped 59 port buffers (``BUFx4``) and 2 hold buffers (``BUFx2``), ``hold11238`` and ``hold11239``.
+Sixteen endpoints stay under the margin, all with no LVT cell of the top left on their worst path; the worst,
+``fetch_rsp_data[550]`` at +0.5 ps in the session, is the flat worst at +4.7 ps. The hold ECO after it buffered 25
+register pins in func and 1 in mbist (the release: 26 and 0). ``make check-vt-final`` gives 9,884 SLVT cells of
+337,504 (2.9%) over both levels.
