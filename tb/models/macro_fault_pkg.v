@@ -44,12 +44,38 @@ package macro_fault_pkg;
     generation++;
   endfunction
 
-  // Called by a model with its own path after the table changes
+  // Whether text ends with tail
+  function automatic bit ends_with(string text, string tail);
+    return text.len() >= tail.len() && text.substr(text.len() - tail.len(), text.len() - 1) == tail;
+  endfunction
+
+  // Called by a model with its own path after the table changes. A macro is named by the partition that holds it
+  // (its owner, such as u_lane0) and its path inside that partition. The path inside must match in full, the owner
+  // only at the end of its name, since the sign-off command's gate-level netlist of the top names u_lane0 u_u_lane0.
   function automatic bit arm(string path, output fault_t fault);
     foreach (planted[macro]) begin
-      int offset;
-      offset = path.len() - macro.len();
-      if (offset > 0 && path.substr(offset - 1, path.len() - 1) == {".", macro}) begin
+      int dot;
+      string owner;
+      string inner;
+      string outer;
+      dot = -1;
+      for (int i = 0; i < macro.len(); i++) begin
+        if (macro[i] == ".") begin
+          dot = i;
+          break;
+        end
+      end
+      if (dot <= 0) begin
+        continue;
+      end
+      owner = macro.substr(0, dot - 1);
+      inner = macro.substr(dot, macro.len() - 1);
+      if (!ends_with(path, inner)) begin
+        continue;
+      end
+      outer = path.substr(0, path.len() - inner.len() - 1);
+      if (ends_with(outer, owner) && (outer.len() == owner.len()
+          || outer[outer.len() - owner.len() - 1] inside {".", "_", "\\"})) begin
         fault = planted[macro];
         armed[macro]++;
         return 1;
