@@ -210,9 +210,11 @@ What was not checked
   Timing of the macro paths at SS and FF, and the macros' share of the power, rest on those views and are
   estimates.
 * The release run clean-signoff-2 (commit c9e1ee9) signs off both levels, and its layouts equal those of
-  lane-route-5 and stage-route-18. Flat timing across both levels misses setup at SS by 2.9 ps on two port paths
-  (``luma_hdr[25]`` and ``fetch_rsp_data[550]``), which the sign-off command meets on the partition's views. Budget
-  those ports with that margin in mind.
+  lane-route-5 and stage-route-18. Flat timing across both levels misses setup at SS by 2.9 ps there on two port
+  paths (``luma_hdr[25]`` and ``fetch_rsp_data[550]``), which the sign-off command meets on the partition's views.
+  The later top of clean-signoff-3 (commit c97b59d), the same layout with 61 of the top's port and hold buffers in
+  SLVT, meets flat setup by 4.7 ps on ``fetch_rsp_data[550]`` and 7.6 ps on the luma inputs. The fetch response and
+  luma ports are the block's tightest paths: budget them with that margin in mind.
 * The project's clock report of stage-route-17 placed 15 flops of ``u_lane1`` 0.2 ps outside its 30 ps window. On
   the release run every flop lies inside it, the partitions' means 0.4 to 16.2 ps after the top's own at SS.
 * The kit has no antenna rules, so no antenna check was run.

@@ -101,3 +101,78 @@ sources. The manifest names the commit as c9e1ee9-dirty, because the sign-off co
 runs/signoff.csv in that checkout. Its constraint check reads each SDC back against the netlist and SPEF; the top's
 functional SDC reads -7.1 ps of setup there, the top-alone reading explained above, against the command's +1.6 ps.
 The SRAM views are typical only, so every timing view that rests on them is an estimate, as the manifest says.
+
+clean-signoff-3 (commit c97b59d)
+--------------------------------
+
+The run started at 01:00 from a fresh clone of commit c97b59d, which adds the top's setup ECO (Top clock tree,
+routing and sign-off, Flat setup at the port paths), with ``build/`` a link to an empty folder, at ``THREADS=6`` and
+``SIGNOFF_THREADS=6``. Both levels reached GDS in 7 minutes; the partition's sign-off took 85 minutes, the top's 118, the
+own checks 6, and the whole run 3 hours 36 minutes (3:35:41). ``make signoff`` ended with exit 2. The largest single process took
+9.2 GB of memory, and the machine's used memory, sampled every 30 s, peaked at 15.6 GB.
+The partition's layout and views equal those of clean-signoff-2 (the final DEF and the views compare equal), and the
+top's final DEF equals stage-route-20's.
+
+The summary table:
+
+::
+
+  chroma_lane: SIGNOFF PASS (exit 0)
+  chroma_stage: SIGNOFF FAIL (exit 1)
+  check-layout-lane: pass
+  check-layout-stage: pass
+  check-vt-final: pass
+  stage-ir-spread: pass
+  check-ir-sum: pass
+  lane-scan-shift: pass
+  stage-scan-shift: pass
+  four-state: pass
+  stage-four-state: pass
+  flat-timing: pass
+  clock-report: pass
+
+Every own check passes, flat timing among them:
+
+::
+
+  mode   corner parasitics clocks      setup WNS    setup TNS   hold WNS     hold TNS violations  result
+  func   SS     extracted  propagated        4.7          0.0       16.4          0.0          0  PASS
+  mbist  SS     extracted  propagated        4.7          0.0       16.4          0.0          0  PASS
+  shift  SS     extracted  propagated     1152.7          0.0       16.4          0.0          0  PASS
+  func   FF     extracted  propagated          -            -        7.5          0.0          0  PASS
+  mbist  FF     extracted  propagated          -            -        7.5          0.0          0  PASS
+  shift  FF     extracted  propagated          -            -        7.5          0.0          0  PASS
+
+The partition gives SIGNOFF PASS with 27 checks passed, with the figures of clean-signoff-2. The top passes 28 checks
+and fails one, gatesim: ``test=mbist_faults`` (seed 2), which the bench gained after release 1.0, fails in the gate
+netlists of synthesis and of the final layout with ``planted faults not in exactly one macro``: no macro model took a
+planted fault, so MBIST found none. The bench's models took a fault where their instance path ended in
+``.u_lane0.<path inside>``, and the command's gate-level netlist of the top names the partition ``u_u_lane0``. The
+bench's own check that every planted fault sits in exactly one macro caught it. Commit 7a49d1a matches the partition's
+instance at the end of its name; on the same layout (stage-route-20) ``signoff run --only gatesim`` then passes 24 of 24
+items in 275 s, and MBIST reports ``mbist_fail`` 1 in the faulty runs. The design and its layout did not change.
+
+Setup at SS is +13.3 ps (``luma_hdr[96]`` into ``u_lane5``, a port path; the worst output path, ``u_lane3`` to
+``fetch_rsp_data[550]``, +54.3 ps), hold at FF +7.6 ps, and the drop 1.68% on VDD and 1.55% on VSS. The top's mutant
+scores are 90% and 95% and its coverage 99.9% of lines and 99.4% of branches, on the bench with the runs added after
+release 1.0.
+
+``make setup-classes`` on this run's files:
+
+==================  ===========================================================  ===========================================
+kind                flat                                                         top alone
+==================  ===========================================================  ===========================================
+flop to flop        +29.3 ps, inside ``u_lane2`` (``u_cclm_unit``)               +162.0 ps, ``u_mbist_ctrl``
+input to flop       +7.6 ps, ``luma_hdr[93]`` into ``u_lane5``                   +13.5 ps, ``luma_hdr[96]`` to ``u_lane5``'s pin
+flop to output      +4.7 ps, ``u_lane3`` to ``fetch_rsp_data[550]``              -0.8 ps, the same path
+into a latch        +169.5 ps, a partition's last lockup latch                   +276.3 ps, ``scan_lockup_6_0``
+==================  ===========================================================  ===========================================
+
+The top-alone session still reads the output path below zero, the derate of the whole view arc without a common-path
+credit (clean-signoff-2); the command reads it at +54.3 ps and flat timing at +4.7 ps.
+
+The clock report passes at both corners: the top's own flops at a mean of 426.3 ps at SS (264.1 ps at FF), the
+partitions' means 5.3 ps before to 16.2 ps after them at SS, and every flop inside its 30 ps window. The own solver
+reads the top's drop at 1.13% on VDD and 1.01% on VSS; the sums over both levels are 1.70% and 1.67% (2.25% and 2.21%
+with the command's top figure). The SLVT share is 2.9% of the 337,504 cells (9,884), 338 of them among the top's own
+8,410 cells (4.0%).

@@ -59,6 +59,12 @@ stage-route-19              e930a08    setup ECO at 10 ps,  +11.1     0         
                             10)                                                                                      port paths)
 stage-route-20              e930a08    setup ECO at 15 ps,  +13.3     0          +7.6 (FF)    none            0      flat setup +4.7 ps,
                                        sign-off slack                                                                hold +7.5 ps
+clean-signoff-3             c97b59d    ``make signoff``;    +13.3     0          +7.6 (FF)    none            0      flat timing met; top
+                                       lane PASS, top FAIL                                                           gatesim failed on
+                                       (gatesim)                                                                     test=mbist_faults
+                                                                                                                     (Clean-checkout sign-off)
+stage-route-20-gatesim      7a49d1a    sign-off gatesim     n/a       n/a        n/a          n/a             n/a    24 of 24 passed
+                                       on stage-route-20                                                             with the bench fix
 ==========================  =========  ===================  ========  =========  ===========  ==============  =====  ====================
 
 Run lane-synth-ds4 synthesized a copy of the frozen RTL with ``DS_WIDTH`` set to 4, only to size that setting. It

@@ -29,8 +29,8 @@ chroma_stage,exceptions,15
 chroma_stage,hold_slack_ns,0.007626
 chroma_stage,max_delays_ns,7.57575
 chroma_stage,period_ns,0.84175
-chroma_stage,power_mw,698.047
-chroma_stage,setup_slack_ns,0.001642
+chroma_stage,power_mw,698.051
+chroma_stage,setup_slack_ns,0.013279
 chroma_stage,synth_cells,1282
 chroma_stage,timed_endpoints,14939
 chroma_stage,wire_length_um,149061
