@@ -1,5 +1,5 @@
-Sign-off excerpts, release run
-==============================
+Sign-off excerpts, release run and clean-signoff-3
+==================================================
 
 Lines copied from the sign-off command's output (signoff 1.6d) of run clean-signoff-2, ``make signoff`` from a clean
 checkout of commit c9e1ee9; nothing else is edited, and long lines are cut at 150 characters.
@@ -87,3 +87,56 @@ Top, ``signoff run signoff/chroma_stage.toml --record``
   N/A   record       18 figures were written to runs/signoff.csv, not compared
   figures: bench_ctu_luma_cycles=512 bench_fetch_cycles_per_response=1 bench_fetch_latency_cycles=6 bench_cycles=13287 bench_mbist_cycles=2708 synth_cel
   SIGNOFF PASS chroma_stage: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
+
+clean-signoff-3, top
+--------------------
+
+Lines of ``signoff run signoff/chroma_stage.toml --record`` in run clean-signoff-3 (commit c97b59d), cut at 150 characters;
+the partition's lines equal those of clean-signoff-2 but for their times.
+
+::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   antenna      the kit has no antenna rules
+  PASS  size         2 of 2 items passed, 50 s
+  PASS  structure    7 of 7 items passed, 51 s
+  PASS  placement    4 of 4 items passed, 72 s
+  PASS  design       14 of 14 items passed, 78 s
+  PASS  equiv        6 of 6 items passed, 120 s
+  PASS  parasitics   3 of 3 items passed, 141 s
+  PASS  slack        54 of 54 items passed, 142 s
+  PASS  electrical   19 of 19 items passed, 142 s
+  PASS  corners      14 of 14 items passed, 144 s
+  PASS  crossings    9 of 9 items passed, 150 s
+  PASS  grid         7 of 7 items passed, 207 s
+  PASS  macros       7 of 7 items passed, 408 s
+  PASS  power        4 of 4 items passed, 737 s
+  PASS  routing      6 of 6 items passed, 746 s
+  PASS  bench        16 of 16 items passed, 828 s
+  PASS  rtl          6 of 6 items passed, 879 s
+  PASS  coverage     3 of 3 items passed, 936 s
+  PASS  ir           2 of 2 items passed, 972 s
+  FAIL  gatesim      22 of 24 items passed, 982 s
+          fail synth/test=mbist_faults,seed=2: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: [2843] mbist_faults: MBIST done in 2731 cycles (
+          fail final/test=mbist_faults,seed=2: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: [2843] mbist_faults: MBIST done in 2731 cycles (
+  PASS  clocks       24 of 24 items passed, 1146 s
+  PASS  exceptions   3 of 3 items passed, 1146 s
+  PASS  constrained  26 of 26 items passed, 1147 s
+  PASS  sdc          30 of 30 items passed, 1156 s
+  PASS  lvs          7 of 7 items passed, 1207 s
+  PASS  mutants      2 of 2 items passed, 2445 s
+  PASS  drc          3 of 3 items passed, 5593 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  faults       9 of 9 items passed, 1438 s
+  N/A   record       18 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL chroma_stage (not signed off): 28 passed; failed: gatesim; not applicable: lock, frozen, antenna, rebuilt, record
+
+The same top's gatesim with the bench of commit 7a49d1a, ``signoff run --only gatesim`` on stage-route-20's layout:
+
+::
+
+  PASS  gatesim      24 of 24 items passed, 275 s
+  SIGNOFF PARTIAL chroma_stage (not signed off): 1 passed; not run: lock, design, bench, coverage, mutants, size, equiv, rtl, structure, crossings, froz
