@@ -79,5 +79,5 @@ and 9 used the scripts of the commit that follows 39f10a1.
 
 Records: lane placement (Lane placement at the real clock), top placement (Top placement), lane routing (Lane clock
 tree, routing and sign-off), top routing (Top clock tree, routing and sign-off), testbench and mutants (Testbench and
-mutant runs), the clean-checkout runs (Clean-checkout sign-off), and the release run's sign-off output (Sign-off
-excerpts, release run).
+mutant runs), the clean-checkout runs (Clean-checkout sign-off), and the sign-off output of the release run and
+of clean-signoff-3 (Sign-off excerpts, release run and clean-signoff-3).
