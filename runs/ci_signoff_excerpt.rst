@@ -12,6 +12,10 @@ On a quiet machine, with nothing else running, a clean clone of commit 7361589 w
 all eleven steps in 1,127 s of wall time (18 minutes 47 s of the shell's clock): the top's function checks 1,127 s
 (mutants 1,121 s), the lane's 746 s, and the layout steps 992 s.
 
+A clean clone of commit 7a49d1a (the setup ECO, the empty pending list and the mended macro fault table), with a
+new, empty home folder, passed all eleven steps in 1,166 s of wall time, beside a sign-off run of the top's bench,
+coverage, mutant, gatesim and fault checks at six threads: the top's function checks 1,166 s, the lane's 730 s.
+
 These are the sign-off command's lines from the run on 9385d3f. Every verdict is PARTIAL, because CI runs only some checks.
 
 ::
