@@ -151,6 +151,10 @@ planted fault, so MBIST found none. The bench's models took a fault where their 
 bench's own check that every planted fault sits in exactly one macro caught it. Commit 7a49d1a matches the partition's
 instance at the end of its name; on the same layout (stage-route-20) ``signoff run --only gatesim`` then passes 24 of 24
 items in 275 s, and MBIST reports ``mbist_fail`` 1 in the faulty runs. The design and its layout did not change.
+In the checkout of clean-signoff-3, moved to 7a49d1a, ``signoff run signoff/chroma_stage.toml --only
+design,bench,coverage,mutants,gatesim,faults`` on that run's build then passed all six checks: design, bench (16 of
+16), coverage, gatesim (24 of 24), mutants (2 of 2) and faults (9 of 9, 2,689 s). The other checks read only the
+layout, the constraints and the RTL, which 7a49d1a does not change; they were not run again.
 
 Setup at SS is +13.3 ps (``luma_hdr[96]`` into ``u_lane5``, a port path; the worst output path, ``u_lane3`` to
 ``fetch_rsp_data[550]``, +54.3 ps), hold at FF +7.6 ps, and the drop 1.68% on VDD and 1.55% on VSS. The top's mutant

@@ -65,6 +65,9 @@ clean-signoff-3             c97b59d    ``make signoff``;    +13.3     0         
                                                                                                                      (Clean-checkout sign-off)
 stage-route-20-gatesim      7a49d1a    sign-off gatesim     n/a       n/a        n/a          n/a             n/a    24 of 24 passed
                                        on stage-route-20                                                             with the bench fix
+clean-signoff-3-bench       7a49d1a    top's design to      n/a       n/a        n/a          n/a             n/a    6 of 6 checks passed
+                                       faults checks on                                                              (Clean-checkout
+                                       clean-signoff-3                                                               sign-off)
 ==========================  =========  ===================  ========  =========  ===========  ==============  =====  ====================
 
 Run lane-synth-ds4 synthesized a copy of the frozen RTL with ``DS_WIDTH`` set to 4, only to size that setting. It

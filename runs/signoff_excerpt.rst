@@ -140,3 +140,16 @@ The same top's gatesim with the bench of commit 7a49d1a, ``signoff run --only ga
 
   PASS  gatesim      24 of 24 items passed, 275 s
   SIGNOFF PARTIAL chroma_stage (not signed off): 1 passed; not run: lock, design, bench, coverage, mutants, size, equiv, rtl, structure, crossings, froz
+
+The top's bench checks with the bench of commit 7a49d1a, ``signoff run --only design,bench,coverage,mutants,gatesim,faults`` on
+clean-signoff-3's build:
+
+::
+
+  PASS  design       14 of 14 items passed, 38 s
+  PASS  bench        16 of 16 items passed, 363 s
+  PASS  coverage     3 of 3 items passed, 474 s
+  PASS  gatesim      24 of 24 items passed, 583 s
+  PASS  mutants      2 of 2 items passed, 1261 s
+  PASS  faults       9 of 9 items passed, 2689 s
+  SIGNOFF PARTIAL chroma_stage (not signed off): 6 passed; not run: lock, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routi
