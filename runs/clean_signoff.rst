@@ -180,3 +180,62 @@ partitions' means 5.3 ps before to 16.2 ps after them at SS, and every flop insi
 reads the top's drop at 1.13% on VDD and 1.01% on VSS; the sums over both levels are 1.70% and 1.67% (2.25% and 2.21%
 with the command's top figure). The SLVT share is 2.9% of the 337,504 cells (9,884), 338 of them among the top's own
 8,410 cells (4.0%).
+
+clean-signoff-4 (commit 86fe6c4, release 1.1)
+---------------------------------------------
+
+The run started at 06:08 from a fresh clone of commit 86fe6c4, whose design, scripts and bench equal those of
+7a49d1a (the commits after it change only documents and run records), with ``build/`` a link to an empty folder, at
+``THREADS=6`` and ``SIGNOFF_THREADS=6``, alone on the machine. Both levels reached GDS in 7 minutes; the partition's
+sign-off took 77 minutes, the top's 103, the own checks 7, and the whole run 3 hours 13 minutes (3:13:26). ``make
+signoff`` ended with exit 0. The largest single process took 8.6 GB of memory, and the machine's used memory, sampled
+every 30 s, peaked at 16.0 GB. The final DEFs of both levels equal clean-signoff-3's, and so those of lane-route-5
+and stage-route-20; the GDS files differ only in their date stamp.
+
+The summary table:
+
+::
+
+  chroma_lane: SIGNOFF PASS (exit 0)
+  chroma_stage: SIGNOFF PASS (exit 0)
+  check-layout-lane: pass
+  check-layout-stage: pass
+  check-vt-final: pass
+  stage-ir-spread: pass
+  check-ir-sum: pass
+  lane-scan-shift: pass
+  stage-scan-shift: pass
+  four-state: pass
+  stage-four-state: pass
+  flat-timing: pass
+  clock-report: pass
+
+The partition gives SIGNOFF PASS with 27 checks passed, the top SIGNOFF PASS with 29 (not applicable at both: lock,
+since the clone has no lock folder beside it, frozen, antenna and rebuilt; at the partition also levels, faults and
+record; record writes the figures without comparing them). Every figure that the command records equals
+clean-signoff-3's: the partition at +20.9 ps of setup at SS and +8.0 ps of hold at FF, drop 0.66%, 115.9 mW, coverage
+99.9% of lines and 99.5% of branches, mutants 87% and 90%; the top at +13.3 ps of setup (``luma_hdr[96]`` into
+``u_lane5``) and +7.6 ps of hold, drop 1.68%, 698.1 mW with the six partitions, coverage 99.9% and 99.4%, mutants 90%
+and 95%. The top's gatesim passes 24 of 24 items with the MBIST fault run ``test=mbist_faults`` among them, and its
+planted faults 9 of 9. The partition's record rows in runs/signoff.csv equal the committed ones, so the checkout
+stayed clean.
+
+Flat timing across both levels passes in every mode at SS and FF, with the table of clean-signoff-3: setup +4.7 ps at
+SS (``u_lane3`` to ``fetch_rsp_data[550]``), hold +16.4 ps at SS and +7.5 ps at FF. ``make setup-classes`` on this
+run's files gives, flat, flop to flop +29.3 ps (inside ``u_lane2``), input to flop +7.6 ps (``luma_hdr[93]`` into
+``u_lane5``), flop to output +4.7 ps and into a latch +169.5 ps; the top alone on the partition's slow view reads
++162.0, +13.5, -0.8 and +276.3 ps, the output path below zero for the reason given under clean-signoff-3. The clock
+report, the drop sums (1.70% and 1.67% with the own solver's top figure), the SLVT share (2.9% of 337,504 cells) and
+the scan shift and four-state runs give clean-signoff-3's results.
+
+Hand-off of release 1.1
+-----------------------
+
+``make handoff HANDOFF_RUN=clean-signoff-4`` in the run's checkout, after ``make signoff`` and ``make setup-classes``,
+wrote the 28 files of both levels into build/handoff in under 2 minutes, with a manifest that names the commit as v1.1
+(the checkout was clean). Its constraint check reads each of the six SDCs back against the hand-off netlist, Liberty
+and SPEF without an error or warning. The partition's functional SDC reads +22.6 ps of setup and +8.0 ps of hold
+there; the top's reads -0.8 ps of setup and +7.6 ps of hold. The check names no path; -0.8 ps is the figure that
+the top-alone session of ``make setup-classes`` gives for the output path to ``fetch_rsp_data[550]`` (explained under
+clean-signoff-3), which the command reads at +54.3 ps and flat timing at +4.7 ps. The
+SRAM views are typical only, so every timing view that rests on them is an estimate, as the manifest says.

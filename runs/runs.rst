@@ -68,6 +68,10 @@ stage-route-20-gatesim      7a49d1a    sign-off gatesim     n/a       n/a       
 clean-signoff-3-bench       7a49d1a    top's design to      n/a       n/a        n/a          n/a             n/a    6 of 6 checks passed
                                        faults checks on                                                              (Clean-checkout
                                        clean-signoff-3                                                               sign-off)
+clean-signoff-4             86fe6c4    ``make signoff``,    +13.3     0          +7.6 (FF)    none            0      release 1.1; flat
+                                       SIGNOFF PASS at                                                               timing met, every
+                                       both levels                                                                   own check passed
+                                                                                                                     (Clean-checkout sign-off)
 ==========================  =========  ===================  ========  =========  ===========  ==============  =====  ====================
 
 Run lane-synth-ds4 synthesized a copy of the frozen RTL with ``DS_WIDTH`` set to 4, only to size that setting. It
@@ -82,5 +86,5 @@ and 9 used the scripts of the commit that follows 39f10a1.
 
 Records: lane placement (Lane placement at the real clock), top placement (Top placement), lane routing (Lane clock
 tree, routing and sign-off), top routing (Top clock tree, routing and sign-off), testbench and mutants (Testbench and
-mutant runs), the clean-checkout runs (Clean-checkout sign-off), and the sign-off output of the release run and
-of clean-signoff-3 (Sign-off excerpts, release run and clean-signoff-3).
+mutant runs), the clean-checkout runs (Clean-checkout sign-off), and the sign-off output of releases 1.0 and 1.1
+(clean-signoff-2 and clean-signoff-4) and of clean-signoff-3 (Sign-off excerpts).

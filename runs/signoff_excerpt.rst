@@ -1,11 +1,101 @@
-Sign-off excerpts, release run and clean-signoff-3
-==================================================
+Sign-off excerpts
+=================
+
+Release 1.1, clean-signoff-4
+----------------------------
+
+Lines copied from the sign-off command's output (signoff 1.6d) of run clean-signoff-4, ``make signoff`` from a clean
+checkout of commit 86fe6c4 (release 1.1); nothing else is edited, and long lines are cut at 150 characters.
+
+Partition, ``signoff run signoff/chroma_lane.toml --record``:
+
+::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   frozen       the configuration freezes nothing
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 65 s
+  PASS  size         2 of 2 items passed, 78 s
+  PASS  grid         7 of 7 items passed, 93 s
+  PASS  structure    7 of 7 items passed, 93 s
+  PASS  design       14 of 14 items passed, 153 s
+  PASS  equiv        6 of 6 items passed, 318 s
+  PASS  lvs          7 of 7 items passed, 422 s
+  PASS  bench        15 of 15 items passed, 1233 s
+  PASS  crossings    4 of 4 items passed, 1286 s
+  PASS  parasitics   3 of 3 items passed, 1742 s
+  PASS  electrical   19 of 19 items passed, 1742 s
+  PASS  slack        54 of 54 items passed, 1750 s
+  PASS  corners      14 of 14 items passed, 1750 s
+  PASS  coverage     3 of 3 items passed, 2267 s
+  PASS  power        3 of 3 items passed, 2281 s
+  PASS  ir           2 of 2 items passed, 2809 s
+  PASS  routing      6 of 6 items passed, 3011 s
+  PASS  macros       15 of 15 items passed, 3432 s
+  PASS  gatesim      24 of 24 items passed, 3952 s
+  PASS  drc          3 of 3 items passed, 4011 s
+  PASS  exceptions   3 of 3 items passed, 4157 s
+  PASS  constrained  26 of 26 items passed, 4158 s
+  PASS  clocks       15 of 15 items passed, 4159 s
+  PASS  sdc          29 of 29 items passed, 4162 s
+  PASS  mutants      2 of 2 items passed, 4344 s
+  PASS  rtl          7 of 7 items passed, 4594 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        4 of 4 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  figures: bench_ctu_luma_cycles=512 bench_fetch_cycles_per_response=1 bench_fetch_latency_cycles=6 bench_cycles=13287 bench_mbist_cycles=2708 synth_cel
+  SIGNOFF PASS chroma_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Top, ``signoff run signoff/chroma_stage.toml --record``:
+
+::
+
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   antenna      the kit has no antenna rules
+  PASS  size         2 of 2 items passed, 37 s
+  PASS  structure    7 of 7 items passed, 37 s
+  PASS  placement    4 of 4 items passed, 60 s
+  PASS  design       14 of 14 items passed, 65 s
+  PASS  crossings    9 of 9 items passed, 92 s
+  PASS  equiv        6 of 6 items passed, 118 s
+  PASS  parasitics   3 of 3 items passed, 119 s
+  PASS  slack        54 of 54 items passed, 123 s
+  PASS  electrical   19 of 19 items passed, 124 s
+  PASS  corners      14 of 14 items passed, 129 s
+  PASS  grid         7 of 7 items passed, 184 s
+  PASS  macros       7 of 7 items passed, 630 s
+  PASS  rtl          6 of 6 items passed, 634 s
+  PASS  routing      6 of 6 items passed, 708 s
+  PASS  power        4 of 4 items passed, 754 s
+  PASS  bench        16 of 16 items passed, 764 s
+  PASS  coverage     3 of 3 items passed, 824 s
+  PASS  clocks       24 of 24 items passed, 858 s
+  PASS  exceptions   3 of 3 items passed, 858 s
+  PASS  constrained  26 of 26 items passed, 859 s
+  PASS  gatesim      24 of 24 items passed, 864 s
+  PASS  sdc          30 of 30 items passed, 869 s
+  PASS  lvs          7 of 7 items passed, 924 s
+  PASS  ir           2 of 2 items passed, 972 s
+  PASS  mutants      2 of 2 items passed, 2269 s
+  PASS  drc          3 of 3 items passed, 4825 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  faults       9 of 9 items passed, 1309 s
+  N/A   record       18 figures were written to runs/signoff.csv, not compared
+  figures: bench_ctu_luma_cycles=512 bench_fetch_cycles_per_response=1 bench_fetch_latency_cycles=6 bench_cycles=13287 bench_mbist_cycles=2708 synth_cel
+  SIGNOFF PASS chroma_stage: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
+
+Release 1.0, clean-signoff-2
+----------------------------
 
 Lines copied from the sign-off command's output (signoff 1.6d) of run clean-signoff-2, ``make signoff`` from a clean
 checkout of commit c9e1ee9; nothing else is edited, and long lines are cut at 150 characters.
 
-Partition, ``signoff run signoff/chroma_lane.toml --record``
-------------------------------------------------------------
+Partition, ``signoff run signoff/chroma_lane.toml --record``:
 
 ::
 
@@ -46,8 +136,7 @@ Partition, ``signoff run signoff/chroma_lane.toml --record``
   figures: bench_ctu_luma_cycles=512 bench_fetch_cycles_per_response=1 bench_fetch_latency_cycles=6 bench_cycles=13287 bench_mbist_cycles=2708 synth_cel
   SIGNOFF PASS chroma_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-Top, ``signoff run signoff/chroma_stage.toml --record``
--------------------------------------------------------
+Top, ``signoff run signoff/chroma_stage.toml --record``:
 
 ::
 
