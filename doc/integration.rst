@@ -8,7 +8,8 @@ register port, resets, ``clk_reg``, scan and MBIST status on the north edge. Eac
 its partition, which holds lanes 0, 5, 1, 4, 2 and 3 from north to south. The ports and registers are specified in
 the interface document (Chroma staging block interface). These notes give what you need to place the block in the
 chip. Figures are taken from the layout of run stage-route-18 with the partition of lane-route-5, unless another run
-is named.
+is named. Release 1.1 (run clean-signoff-4, commit 86fe6c4) has the same layout but for 61 of the top's port and hold
+buffers, which its setup ECO swaps to SLVT; its timing figures are named where they differ.
 
 Clocks
 ------
@@ -74,7 +75,7 @@ The block draws 997 mA from each rail in this analysis, with 165.6 mA for each p
 partition's sign-off power). The sign-off command spreads each partition's current over the partition's 22 M6 pins
 of the rail and draws each pin's share at the point of the pin under the partition's middle line, which is why the
 M7 and M9 pairs are centred on that line. The worst points lie on it, in ``u_lane5`` at y = 574.32 um for VDD and in
-``u_lane2`` at y = 192.07 um for VSS. The release run clean-signoff-2, whose top layout equals stage-route-18's, gives
+``u_lane2`` at y = 192.07 um for VSS. The release runs clean-signoff-2 and clean-signoff-4 (releases 1.0 and 1.1) give
 the same figures; the project's own solver, which spreads each partition's current along its pins, reads 1.13% and
 1.01% there.
 
@@ -195,10 +196,11 @@ ports                       clock        input delay                    output d
 Each reset pin is bounded by one period of its clock to the first stage of its synchronizer, without a hold check.
 These budgets hold in the ``func`` and ``mbist`` modes. In ``shift`` every port keeps its share of the 10 ns period, the scan
 ports and both resets take 40% (4 ns), and the resets are timed as ordinary inputs. Every input is assumed to be
-driven by a ``BUFx4_ASAP7_75t_L`` and every output to load 4 fF. In the sign-off slack of stage-route-18 the worst
-setup path at SS in the ``func`` and ``mbist`` modes runs from the pin ``luma_hdr[28]`` into ``u_lane1``, at +1.6 ps.
-The worst output path has +48.1 ps of setup at SS (``fetch_rsp_data[550]`` from ``u_lane3``), and the block's worst
-hold path, +7.6 ps at FF, runs from the pin ``reg_addr[7]`` into ``u_reg_target``.
+driven by a ``BUFx4_ASAP7_75t_L`` and every output to load 4 fF. In the sign-off slack of release 1.1 (run
+clean-signoff-4) the worst setup path at SS in the ``func`` and ``mbist`` modes runs from the pin ``luma_hdr[96]`` into
+``u_lane5``, at +13.3 ps. The worst output path has +54.3 ps of setup at SS there (``fetch_rsp_data[550]`` from
+``u_lane3``), on the partition's timing view; flat timing across both levels reads it at +4.7 ps, the block's tightest
+path. The block's worst hold path, +7.6 ps at FF, runs from the pin ``reg_addr[7]`` into ``u_reg_target``.
 
 What was not checked
 --------------------
@@ -209,12 +211,12 @@ What was not checked
 * The SRAM and register file views of the kit have one Liberty each, at 0.70 V and 25 C, which every corner uses.
   Timing of the macro paths at SS and FF, and the macros' share of the power, rest on those views and are
   estimates.
-* The release run clean-signoff-2 (commit c9e1ee9) signs off both levels, and its layouts equal those of
-  lane-route-5 and stage-route-18. Flat timing across both levels misses setup at SS by 2.9 ps there on two port
-  paths (``luma_hdr[25]`` and ``fetch_rsp_data[550]``), which the sign-off command meets on the partition's views.
-  The later top of clean-signoff-3 (commit c97b59d), the same layout with 61 of the top's port and hold buffers in
-  SLVT, meets flat setup by 4.7 ps on ``fetch_rsp_data[550]`` and 7.6 ps on the luma inputs. The fetch response and
-  luma ports are the block's tightest paths: budget them with that margin in mind.
-* The project's clock report of stage-route-17 placed 15 flops of ``u_lane1`` 0.2 ps outside its 30 ps window. On
-  the release run every flop lies inside it, the partitions' means 0.4 to 16.2 ps after the top's own at SS.
+* Release 1.1 (run clean-signoff-4, commit 86fe6c4) signs off both levels, and flat timing across both levels meets
+  setup at SS by 4.7 ps on ``fetch_rsp_data[550]`` and by 7.6 ps on the luma inputs, and hold at FF by 7.5 ps. The
+  fetch response and luma ports are the block's tightest paths: budget them with that margin in mind. Release 1.0
+  (run clean-signoff-2, commit c9e1ee9), without the top's setup ECO, missed flat setup at SS by 2.9 ps on two port
+  paths (``luma_hdr[25]`` and ``fetch_rsp_data[550]``), which the sign-off command met on the partition's views.
+* The project's clock report of stage-route-17 placed 15 flops of ``u_lane1`` 0.2 ps outside its 30 ps window. In
+  release 1.1 (clean-signoff-4) every flop lies inside it, the partitions' means 5.3 ps before to 16.2 ps after the
+  top's own at SS.
 * The kit has no antenna rules, so no antenna check was run.
