@@ -16,6 +16,11 @@ A clean clone of commit 7a49d1a (the setup ECO, the empty pending list and the m
 new, empty home folder, passed all eleven steps in 1,166 s of wall time, beside a sign-off run of the top's bench,
 coverage, mutant, gatesim and fault checks at six threads: the top's function checks 1,166 s, the lane's 730 s.
 
+On a quiet machine, with nothing else running, a clean clone of commit 90df7ca (release 1.1's design and scripts,
+with its records) with a new, empty home folder passed all eleven steps in 1,145 s of wall time (19 minutes): the
+top's function checks 1,145 s, the lane's 729 s, and the layout steps 1,019 s (placement 130 s, equivalence 35 s,
+the two levels' early sign-off 564 s and 244 s).
+
 These are the sign-off command's lines from the run on 9385d3f. Every verdict is PARTIAL, because CI runs only some checks.
 
 ::
