@@ -38,11 +38,11 @@ stage-route-8               39f10a1    GDS, sign-off        -10.9     -1,168    
                                        subsets
 stage-route-9               39f10a1    GDS, sign-off        0.0       0          -8.5 shift   none            0      lanes as views
                                        slack (sign-off)
-lane-route-5                next       GDS, SIGNOFF PASS    +21.0     0          +8.0 (FF)    none            0      54,849 cells, same
+lane-route-5                62d3f20+   GDS, SIGNOFF PASS    +21.0     0          +8.0 (FF)    none            0      54,849 cells, same
                                        (sign-off)                                                                    as lane-route-4
-stage-route-10 to 16        next       GDS, sign-off        see       n/a        +1.8 to      none            0      hold ECO trials
+stage-route-10 to 16        62d3f20+   GDS, sign-off        see       n/a        +1.8 to      none            0      hold ECO trials
                                        slack, flat timing   record               +6.1 (FF)                           (Top routing)
-stage-route-17              next       GDS, full sign-off   0.0       0          +2.1 (FF)    none            0      flat timing met
+stage-route-17              62d3f20+   GDS, full sign-off   0.0       0          +2.1 (FF)    none            0      flat timing met
                                        (OPEN: ir, tool)                                                              in every mode
 lane-synth-ds4              bc12a63    synthesis with       -8 (est)  n/a        n/a          n/a             n/a    13,571 (38,432 cells)
                                        ``DS_WIDTH`` 4
@@ -77,7 +77,8 @@ clean-signoff-4             86fe6c4    ``make signoff``,    +13.3     0         
 Run lane-synth-ds4 synthesized a copy of the frozen RTL with ``DS_WIDTH`` set to 4, only to size that setting. It
 gives 38,432 cells and 13,501 registers, against 38,620 and 13,597 at ``DS_WIDTH`` 8.
 
-Rows whose commit reads next ran on the scripts of the commit that adds the hold ECO, which lands them. Stage-route-18
+A commit that ends in + means uncommitted changes on that commit. Lane-route-5 and stage-route-10 to 17 ran on
+uncommitted changes on 62d3f20: the hold ECO and its flow settings, which the next commit, 6354bdb, landed. Stage-route-18
 ran on the scripts of cf57276, with the lane of lane-route-5 (Top clock tree, routing and sign-off, Drop check and scan
 order).
 Routed runs give the flow's own final slack after its extraction unless the sign-off command is named; DRC is the
