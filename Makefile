@@ -543,8 +543,8 @@ check-vt-final-fault: $(LANE_FINAL_NETLIST) $(STAGE_FINAL_NETLIST)
 LANE_IR_REPORT  ?=
 STAGE_IR_REPORT ?=
 IR_SUM_ARGS = $(if $(LANE_IR_REPORT),--lane $(LANE_IR_REPORT)) $(if $(STAGE_IR_REPORT),--stage $(STAGE_IR_REPORT)) \
-              --lane-layout $(firstword $(wildcard $(LANE)/final.def) $(LANE)/placed.def) \
-              --stage-layout $(firstword $(wildcard $(STAGE)/final.def) $(STAGE)/placed.def)
+              --lane-layout $(firstword $(wildcard $(LANE_FINAL)) $(LANE)/placed.def) \
+              --stage-layout $(firstword $(wildcard $(STAGE_FINAL)) $(STAGE)/placed.def)
 
 check-ir-sum:
 	python3 scripts/check_ir_sum.py $(IR_SUM_ARGS)
@@ -580,12 +580,14 @@ stage-ir: $(STAGE)/placed.def $(LANE)/report/ir.log
 # as the partition's own sign-off IR run feeds its pins, which crowds it more
 # than the real grid would; IR_SPREAD_MODE=spread spreads it evenly.
 TOPIR          := $(BUILD)/topir
+SIGNOFF_LANE   ?= chroma_lane
+SIGNOFF_STAGE  ?= chroma_stage
 IR_SPREAD_MODE ?= mapped
 IR_SPREAD_ARGS  = $(STAGE_FINAL) --tech-lef $(KIT)/lef/asap7_tech_1x_201209.lef --partition-lef $(LANE_VIEW_LEF) \
-                  --partition-power $(SIGNOFF_OUT)/chroma_lane/report.json \
-                  --partition-ir $(SIGNOFF_OUT)/chroma_lane/ir \
-                  --top-power $(SIGNOFF_OUT)/chroma_stage/power/instances.tsv \
-                  $(if $(wildcard $(SIGNOFF_OUT)/chroma_stage/ir/VDD.voltage.csv),--signoff-ir $(SIGNOFF_OUT)/chroma_stage/ir)
+                  --partition-power $(SIGNOFF_OUT)/$(SIGNOFF_LANE)/report.json \
+                  --partition-ir $(SIGNOFF_OUT)/$(SIGNOFF_LANE)/ir \
+                  --top-power $(SIGNOFF_OUT)/$(SIGNOFF_STAGE)/power/instances.tsv \
+                  $(if $(wildcard $(SIGNOFF_OUT)/$(SIGNOFF_STAGE)/ir/VDD.voltage.csv),--signoff-ir $(SIGNOFF_OUT)/$(SIGNOFF_STAGE)/ir)
 
 .PHONY: stage-ir-spread stage-ir-spread-fault
 
@@ -866,6 +868,141 @@ clock-report-fault: $(FLAT_ESTIMATES)
 	@echo "the clock report failed on each fault, as it must"
 
 # ---------------------------------------------------------------------------
+# Release 1.2: ECOs on the routed layouts of release 1.1.  The flow above
+# rebuilds release 1.1 unchanged; each ECO is a script on its final database,
+# written as a variant of its own (eco) and finished by the stock report and
+# stream steps.
+
+ECO_PATCH := eco/failsum.patch
+ECO_SRC   := $(BUILD)/eco/src
+
+.PHONY: eco-source
+eco-source: $(ECO_SRC)/applied
+
+$(ECO_SRC)/patch.hash: FORCE
+	$(call content_hash,$@,$(ECO_PATCH) $(shell git ls-files rtl model tb 2>/dev/null || find rtl model tb -type f),)
+
+$(ECO_SRC)/applied: $(ECO_SRC)/patch.hash
+	@echo "Patched copy of the RTL, model and bench in $(ECO_SRC)"
+	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb
+	cp -r rtl model tb $(ECO_SRC)/
+	cd $(ECO_SRC) && patch -p1 --no-backup-if-mismatch --quiet < $(abspath $(ECO_PATCH))
+	touch $@
+
+LANE_ECO          := $(BUILD)/chroma_lane_eco
+STAGE_ECO         := $(BUILD)/chroma_stage_eco
+LANE_ECO_RESULTS  := $(LANE)/results/asap7/chroma_lane/eco
+STAGE_ECO_RESULTS := $(STAGE)/results/asap7/chroma_stage/eco
+ECO_STAGE_RTL      = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(STAGE_RTL))
+ECO_LAYERS         = ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M4-M7 ECO_LAYER_ADJUSTMENT=0.3
+
+# Registers whose fan-in cone the change of function alters or adds: the read
+# data bits that ID and FAILSUM change, and the fail summary
+ECO_REGISTERS := u_reg_file\.access_rdata\[([0-6]|1[6-9]|2[0-2])\].* u_mbist_ctrl\.fail_(count|first)\[[0-6]\].*
+ECO_SCAN_ANCHOR := u_mbist_ctrl.*
+
+.PHONY: stage-eco-synth lane-eco stage-eco eco-views
+
+# Synthesis of the patched top, with the settings of the frozen one
+stage-eco-synth: $(STAGE_ECO)/synth.v
+
+$(STAGE_ECO)/synth.hash: $(ECO_SRC)/applied FORCE
+	$(call content_hash,$@,$(ECO_STAGE_RTL) $(STAGE_SDC) $(SYNTH_SCRIPT),$(notdir $(CELL_LIBS) $(MACRO_LIBS)) $(DONT_USE) $(SYNTHESIZE) $(SYNTH_EFFORT))
+
+$(STAGE_ECO)/synth.v: $(STAGE_ECO)/synth.hash
+	@echo "Synthesis of the patched chroma_stage"
+	@rm -rf $(STAGE_ECO)/stages
+	@SYNTH_TOP=chroma_stage SYNTH_OUT=$@ SYNTH_THREADS=$(THREADS) \
+	SYNTH_LIBS="$(CELL_LIBS) $(MACRO_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_BLACKBOXES=chroma_lane \
+	SYNTH_RTL="$(ECO_STAGE_RTL)" SYNTH_SDC=$(STAGE_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_STAGES=$(STAGE_ECO)/stages \
+	$(SYNTHESIZE) > $(STAGE_ECO)/synth.log 2>&1 || { tail -20 $(STAGE_ECO)/synth.log; exit 1; }
+	@grep -E "^cells|^area|worst slack" $(STAGE_ECO)/synth.log || true
+	tclsh scripts/check_vt_mix.tcl $@ $(SLVT_LIMIT)
+
+# Fan-in cones of the changed and added registers, as a list of cells and
+# connections for the routed database
+$(STAGE_ECO)/cones.tcl: $(STAGE_ECO)/synth.v $(STAGE)/synth.v scripts/eco_cones.py
+	python3 scripts/eco_cones.py --netlist $(STAGE_ECO)/synth.v --base $(STAGE)/synth.v --top chroma_stage \
+	  --registers $(foreach register,$(ECO_REGISTERS),'$(register)') --out $@
+
+# Spare cells: the grid and the mix of each level (doc/plan.rst, section
+# Spare cells)
+SPARE_FILES = flow/common/eco_spares.tcl
+LANE_SPARE_SETTINGS  =
+STAGE_SPARE_SETTINGS =
+
+# The partition: spare cells on its routed layout, then the stock report and
+# stream steps, and its views for the top
+lane-eco: $(LANE_ECO)/final.gds
+
+$(LANE_ECO)/spares.hash: FORCE
+	$(call content_hash,$@,$(SPARE_FILES),$(LANE_SPARE_SETTINGS))
+
+$(LANE_ECO)/final.gds: $(LANE_ECO)/spares.hash $(LANE)/final.gds
+	@echo "Spare cells in chroma_lane"
+	@mkdir -p $(LANE_ECO_RESULTS)
+	$(LANE_SPARE_SETTINGS) $(ECO_LAYERS) ECO_SIGNAL_LAYERS=M2-M6 ECO_CLOCK_LAYERS=M4-M6 \
+	SPARE_LEVEL=lane SPARE_DB=$(LANE_RESULTS)/6_final.odb SPARE_OUT=$(LANE_ECO_RESULTS)/6_1_fill.odb \
+	SPARE_REPORT=$(LANE_ECO)/spares.txt \
+	  $(PNR) flow/common/eco_spares.tcl > $(LANE_ECO)/spares.log 2>&1 || { tail -20 $(LANE_ECO)/spares.log; exit 1; }
+	@tail -3 $(LANE_ECO)/spares.txt
+	for sdc in 5_route 6_1_fill 6_final; do cp $(LANE_RESULTS)/6_final.sdc $(LANE_ECO_RESULTS)/$$sdc.sdc; done
+	$(LANE_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(LANE_ECO_RESULTS)/6_final.def $(LANE_ECO)/final.def
+	cp $(LANE_ECO_RESULTS)/6_final.v $(LANE_ECO)/final.v
+	cp $(LANE_ECO_RESULTS)/6_final.gds $@
+
+LANE_ECO_VIEW_LEF  := $(LANE_ECO)/chroma_lane.lef
+LANE_ECO_VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(LANE_ECO)/chroma_lane_$(corner).lib)
+
+eco-views: $(LANE_ECO_VIEW_LEF) $(LANE_ECO_VIEW_LIBS)
+
+# One session a corner, as for the frozen partition
+$(LANE_ECO_VIEW_LEF) $(LANE_ECO_VIEW_LIBS) &: $(LANE_ECO)/final.gds $(LANE_VIEW_SDC)
+	@echo "Views of the ECO'd chroma_lane"
+	@for corner in $(VIEW_CORNERS); do \
+	  case $$corner in SS) libs="$(call corner_libs,SS)";; TT) libs="$(call corner_libs,TT)";; FF) libs="$(call corner_libs,FF)";; esac; \
+	  VIEW_LIBS="$$libs $(MACRO_LIBS)" VIEW_DB=$(LANE_ECO_RESULTS)/6_final.odb VIEW_SDC=$(LANE_VIEW_SDC) VIEW_FROM=final \
+	  VIEW_LIBRARY=chroma_lane_$$corner VIEW_LIB=$(LANE_ECO)/chroma_lane_$$corner.lib VIEW_LEF=$(LANE_ECO_VIEW_LEF) \
+	    $(PNR) flow/common/write_views.tcl > $(LANE_ECO)/views_$$corner.log 2>&1 || { tail -20 $(LANE_ECO)/views_$$corner.log; exit 1; }; \
+	done
+
+# The top: the change of function, then spare cells, then the stock report
+# and stream steps with the ECO'd partition's views and layout
+stage-eco: $(STAGE_ECO)/final.gds
+
+$(STAGE_ECO)/function.hash: FORCE
+	$(call content_hash,$@,$(STAGE_ECO)/cones.tcl flow/common/eco_function.tcl,$(ECO_SCAN_ANCHOR))
+
+$(STAGE_ECO)/function.odb: $(STAGE_ECO)/function.hash $(STAGE)/final.gds | $(STAGE_ECO)/cones.tcl
+	@echo "Change of function in chroma_stage"
+	ECO_LIBS="$(CELL_LIBS) $(MACRO_LIBS) $(PROJECT_ROOT)/$(LANE)/chroma_lane_SS.lib" $(ECO_LAYERS) \
+	ECO_DB=$(STAGE_RESULTS)/6_final.odb ECO_CONES=$(STAGE_ECO)/cones.tcl ECO_SCAN_ANCHOR='$(ECO_SCAN_ANCHOR)' \
+	ECO_OUT=$@ ECO_REPORT=$(STAGE_ECO)/function.txt \
+	  $(PNR) flow/common/eco_function.tcl > $(STAGE_ECO)/function.log 2>&1 || { tail -20 $(STAGE_ECO)/function.log; exit 1; }
+	@grep -E "cells added|FAIL" $(STAGE_ECO)/function.txt
+
+$(STAGE_ECO)/spares.hash: FORCE
+	$(call content_hash,$@,$(SPARE_FILES),$(STAGE_SPARE_SETTINGS))
+
+$(STAGE_ECO)/final.gds: $(STAGE_ECO)/spares.hash $(STAGE_ECO)/function.odb $(LANE_ECO_VIEW_LEF) $(LANE_ECO_VIEW_LIBS)
+	@echo "Spare cells in chroma_stage"
+	@mkdir -p $(STAGE_ECO_RESULTS)
+	$(STAGE_SPARE_SETTINGS) $(ECO_LAYERS) \
+	SPARE_LEVEL=stage SPARE_DB=$(STAGE_ECO)/function.odb SPARE_OUT=$(STAGE_ECO_RESULTS)/6_1_fill.odb \
+	SPARE_REPORT=$(STAGE_ECO)/spares.txt \
+	  $(PNR) flow/common/eco_spares.tcl > $(STAGE_ECO)/spares.log 2>&1 || { tail -20 $(STAGE_ECO)/spares.log; exit 1; }
+	@tail -3 $(STAGE_ECO)/spares.txt
+	for sdc in 5_route 6_1_fill 6_final; do cp $(STAGE_RESULTS)/6_final.sdc $(STAGE_ECO_RESULTS)/$$sdc.sdc; done
+	$(STAGE_ORFS) FLOW_VARIANT=eco LANE_VIEW_LEF=$(PROJECT_ROOT)/$(LANE_ECO_VIEW_LEF) \
+	  LANE_VIEW_LIB=$(PROJECT_ROOT)/$(LANE_ECO)/chroma_lane_SS.lib LANE_VIEW_FAST_LIB=$(PROJECT_ROOT)/$(LANE_ECO)/chroma_lane_FF.lib \
+	  LANE_GDS=$(PROJECT_ROOT)/$(LANE_ECO)/final.gds do-6_report do-gds
+	cp $(STAGE_ECO_RESULTS)/6_final.def $(STAGE_ECO)/final.def
+	cp $(STAGE_ECO_RESULTS)/6_final.v $(STAGE_ECO)/final.v
+	cp $(STAGE_ECO_RESULTS)/6_final.gds $@
+
+# ---------------------------------------------------------------------------
 # Full sign-off: both levels rebuilt to GDS, the sign-off command on each,
 # one at a time for memory, then the project's own checks of the targets
 # that it does not measure.  Flat timing and the clock report read the
@@ -878,35 +1015,65 @@ clock-report-fault: $(FLAT_ESTIMATES)
 
 SIGNOFF_THREADS ?= 4
 SIGNOFF_OUT     := $(BUILD)/signoff
-SIGNOFF_SPEFS    = FLAT_LANE_SPEF_SS=$(SIGNOFF_OUT)/chroma_lane/parasitics/SS.spef \
-                   FLAT_LANE_SPEF_FF=$(SIGNOFF_OUT)/chroma_lane/parasitics/FF.spef \
-                   FLAT_STAGE_SPEF_SS=$(SIGNOFF_OUT)/chroma_stage/parasitics/SS.spef \
-                   FLAT_STAGE_SPEF_FF=$(SIGNOFF_OUT)/chroma_stage/parasitics/FF.spef \
-                   FLAT_LANE_NETLIST=$(SIGNOFF_OUT)/chroma_lane/layout/final.v \
-                   FLAT_STAGE_NETLIST=$(SIGNOFF_OUT)/chroma_stage/layout/final.v \
-                   LANE_IR_REPORT=$(SIGNOFF_OUT)/chroma_lane/report.json STAGE_IR_REPORT=$(TOPIR)/$(IR_SPREAD_MODE).json
+
+# The command compares its main figures with runs/signoff.csv; RECORD=1
+# writes them there instead, after a change that moves them.
+RECORD          ?=
+SIGNOFF_RECORD   = $(if $(filter 1,$(RECORD)),--record)
+
+# $(1) partition configuration, $(2) top configuration
+signoff_inputs = FLAT_LANE_SPEF_SS=$(SIGNOFF_OUT)/$(1)/parasitics/SS.spef \
+                 FLAT_LANE_SPEF_FF=$(SIGNOFF_OUT)/$(1)/parasitics/FF.spef \
+                 FLAT_STAGE_SPEF_SS=$(SIGNOFF_OUT)/$(2)/parasitics/SS.spef \
+                 FLAT_STAGE_SPEF_FF=$(SIGNOFF_OUT)/$(2)/parasitics/FF.spef \
+                 FLAT_LANE_NETLIST=$(SIGNOFF_OUT)/$(1)/layout/final.v \
+                 FLAT_STAGE_NETLIST=$(SIGNOFF_OUT)/$(2)/layout/final.v \
+                 LANE_IR_REPORT=$(SIGNOFF_OUT)/$(1)/report.json STAGE_IR_REPORT=$(TOPIR)/$(IR_SPREAD_MODE).json
+SIGNOFF_SPEFS    = $(call signoff_inputs,chroma_lane,chroma_stage)
 SIGNOFF_CHECKS   = check-layout-lane check-layout-stage check-vt-final stage-ir-spread check-ir-sum \
                    lane-scan-shift stage-scan-shift four-state stage-four-state flat-timing clock-report
 
-.PHONY: signoff
-signoff: $(LANE)/final.gds $(LANE_VIEW_LEF) $(LANE_VIEW_LIBS) $(STAGE)/final.gds
+# The own checks on the ECO'd layouts of release 1.2
+ECO_SIGNOFF_INPUTS = $(call signoff_inputs,chroma_lane_eco,chroma_stage_eco) \
+                     SIGNOFF_LANE=chroma_lane_eco SIGNOFF_STAGE=chroma_stage_eco \
+                     LANE_FINAL=$(LANE_ECO)/final.def STAGE_FINAL=$(STAGE_ECO)/final.def \
+                     LANE_FINAL_NETLIST=$(LANE_ECO)/final.v STAGE_FINAL_NETLIST=$(STAGE_ECO)/final.v \
+                     LANE_SIM_NETLIST=$(LANE_ECO)/final.v STAGE_SIM_NETLIST=$(STAGE_ECO)/final.v \
+                     LANE_VIEW_LEF=$(LANE_ECO_VIEW_LEF)
+
+# The command on each level, one at a time for memory and because the top
+# reads the partition's report, then the own checks.  Every step runs; the
+# summary names the ones that failed, and the target fails if any did.
+# $(1) partition configuration, $(2) top configuration, $(3) own checks' inputs
+define signoff_levels
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_OUT)/summary.txt
-	@for level in chroma_lane chroma_stage; do \
+	@for level in $(1) $(2); do \
 	  echo "Sign-off of $$level"; \
-	  signoff run signoff/$$level.toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$$level --record \
+	  signoff run signoff/$$level.toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$$level $(SIGNOFF_RECORD) \
 	    > $(SIGNOFF_OUT)/$$level.log 2>&1; status=$$?; \
 	  verdict=$$(grep -o '^SIGNOFF [A-Z]*' $(SIGNOFF_OUT)/$$level.log | tail -1); \
 	  echo "$$level: $${verdict:-no verdict} (exit $$status)" | tee -a $(SIGNOFF_OUT)/summary.txt; \
 	done
 	@for check in $(SIGNOFF_CHECKS); do \
 	  echo "Check $$check"; \
-	  if $(MAKE) --no-print-directory $$check $(SIGNOFF_SPEFS) > $(SIGNOFF_OUT)/$$check.log 2>&1; \
+	  if $(MAKE) --no-print-directory $$check $(3) > $(SIGNOFF_OUT)/$$check.log 2>&1; \
 	  then result=pass; else result=FAIL; fi; \
 	  echo "$$check: $$result" | tee -a $(SIGNOFF_OUT)/summary.txt; \
 	done
 	@echo "Summary in $(SIGNOFF_OUT)/summary.txt"
 	@! grep -q -v -e ': pass$$' -e ': SIGNOFF PASS' $(SIGNOFF_OUT)/summary.txt
+endef
+
+.PHONY: signoff signoff-1.1
+
+# Release 1.2: both bases rebuilt, both ECOs, and the ECO configurations
+signoff: $(LANE_ECO)/final.gds $(LANE_ECO_VIEW_LEF) $(LANE_ECO_VIEW_LIBS) $(STAGE_ECO)/final.gds
+	$(call signoff_levels,chroma_lane_eco,chroma_stage_eco,$(ECO_SIGNOFF_INPUTS))
+
+# Release 1.1, the ECOs' base
+signoff-1.1: $(LANE)/final.gds $(LANE_VIEW_LEF) $(LANE_VIEW_LIBS) $(STAGE)/final.gds
+	$(call signoff_levels,chroma_lane,chroma_stage,$(SIGNOFF_SPEFS))
 
 print-%:
 	@echo '$($*)'

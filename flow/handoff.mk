@@ -10,31 +10,38 @@ HANDOFF_THREADS ?= 2
 HANDOFF_LEVELS  := chroma_lane chroma_stage
 HANDOFF_MODES   := func mbist shift
 
+# Release 1.2 hands off the ECO'd layouts and their sign-off outputs
+HANDOFF_LANE       = $(LANE_ECO)
+HANDOFF_LANE_DB    = $(LANE_ECO_RESULTS)/6_final.odb
+HANDOFF_STAGE      = $(STAGE_ECO)
+HANDOFF_STAGE_DB   = $(STAGE_ECO_RESULTS)/6_final.odb
+handoff_signoff    = $(SIGNOFF_OUT)/$(1)_eco
+
 $(HANDOFF)/%: THREADS = $(HANDOFF_THREADS)
 
 # Files taken over as they are, each as hand-off name=build file
 HANDOFF_COPIES = \
-  chroma_lane/chroma_lane.def=$(LANE)/final.def \
-  chroma_lane/chroma_lane.odb=$(LANE_RESULTS)/6_final.odb \
-  chroma_lane/chroma_lane.gds=$(LANE)/final.gds \
-  chroma_lane/chroma_lane.lef=$(LANE_VIEW_LEF) \
-  $(foreach corner,$(VIEW_CORNERS),chroma_lane/chroma_lane_$(corner).lib=$(LANE)/chroma_lane_$(corner).lib) \
-  chroma_stage/chroma_stage.def=$(STAGE)/final.def \
-  chroma_stage/chroma_stage.odb=$(STAGE_RESULTS)/6_final.odb \
-  chroma_stage/chroma_stage.gds=$(STAGE)/final.gds \
-  $(foreach level,$(HANDOFF_LEVELS),$(level)/$(level).v=$(SIGNOFF_OUT)/$(level)/layout/final.v \
-    $(foreach corner,$(VIEW_CORNERS),$(level)/$(level)_$(corner).spef=$(SIGNOFF_OUT)/$(level)/parasitics/$(corner).spef))
+  chroma_lane/chroma_lane.def=$(HANDOFF_LANE)/final.def \
+  chroma_lane/chroma_lane.odb=$(HANDOFF_LANE_DB) \
+  chroma_lane/chroma_lane.gds=$(HANDOFF_LANE)/final.gds \
+  chroma_lane/chroma_lane.lef=$(HANDOFF_LANE)/chroma_lane.lef \
+  $(foreach corner,$(VIEW_CORNERS),chroma_lane/chroma_lane_$(corner).lib=$(HANDOFF_LANE)/chroma_lane_$(corner).lib) \
+  chroma_stage/chroma_stage.def=$(HANDOFF_STAGE)/final.def \
+  chroma_stage/chroma_stage.odb=$(HANDOFF_STAGE_DB) \
+  chroma_stage/chroma_stage.gds=$(HANDOFF_STAGE)/final.gds \
+  $(foreach level,$(HANDOFF_LEVELS),$(level)/$(level).v=$(call handoff_signoff,$(level))/layout/final.v \
+    $(foreach corner,$(VIEW_CORNERS),$(level)/$(level)_$(corner).spef=$(call handoff_signoff,$(level))/parasitics/$(corner).spef))
 
 # Files written here, each as hand-off name=what it is written from
 HANDOFF_WRITTEN = \
-  chroma_stage/chroma_stage.lef=$(STAGE_RESULTS)/6_final.odb \
-  $(foreach corner,$(VIEW_CORNERS),chroma_stage/chroma_stage_$(corner).lib=$(STAGE_RESULTS)/6_final.odb) \
+  chroma_stage/chroma_stage.lef=$(HANDOFF_STAGE_DB) \
+  $(foreach corner,$(VIEW_CORNERS),chroma_stage/chroma_stage_$(corner).lib=$(HANDOFF_STAGE_DB)) \
   $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
     $(level)/$(level)_$(mode).sdc=constraints/$(level)_$(mode).sdc))
 
 handoff_name   = $(firstword $(subst =, ,$(1)))
 handoff_source = $(lastword $(subst =, ,$(1)))
-HANDOFF_INPUTS = $(foreach pair,$(HANDOFF_COPIES),$(call handoff_source,$(pair))) $(STAGE_RESULTS)/6_final.odb
+HANDOFF_INPUTS = $(foreach pair,$(HANDOFF_COPIES),$(call handoff_source,$(pair))) $(HANDOFF_STAGE_DB)
 HANDOFF_FILES  = $(foreach pair,$(HANDOFF_COPIES) $(HANDOFF_WRITTEN),$(HANDOFF)/$(call handoff_name,$(pair)))
 
 .PHONY: handoff handoff-fault
@@ -76,7 +83,7 @@ $(HANDOFF_STAGE_VIEWS) &: $(HANDOFF_WORK)/chroma_stage_views.sdc \
 	@$(foreach corner,$(VIEW_CORNERS),\
 	echo "Views of chroma_stage at $(corner)"; \
 	VIEW_LIBS="$(call corner_libs,$(corner)) $(MACRO_LIBS) $(HANDOFF)/chroma_lane/chroma_lane_$(corner).lib" \
-	VIEW_DB=$(STAGE_RESULTS)/6_final.odb VIEW_SDC=$< VIEW_FROM=final VIEW_LIBRARY=chroma_stage_$(corner) \
+	VIEW_DB=$(HANDOFF_STAGE_DB) VIEW_SDC=$< VIEW_FROM=final VIEW_LIBRARY=chroma_stage_$(corner) \
 	VIEW_LIB=$(HANDOFF)/chroma_stage/chroma_stage_$(corner).lib VIEW_LEF=$(HANDOFF)/chroma_stage/chroma_stage.lef \
 	  $(PNR) flow/common/write_views.tcl > $(HANDOFF_WORK)/views_$(corner).log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/views_$(corner).log; exit 1; }; )

@@ -1,0 +1,112 @@
+include = "signoff/chroma_lane.limits.toml"
+design = "designs/chroma_lane.json"
+
+# Release 1.2: the partition of release 1.1 with spare cells added by ECO
+
+# Build folder, so that a trial build can be judged in place: -D build=FOLDER
+[vars]
+build = "build"
+
+[files]
+synth = "$build/chroma_lane/synth.v"
+def = "$build/chroma_lane_eco/final.def"
+gds = "$build/chroma_lane_eco/final.gds"
+
+# Spare cells added to the routed layout of release 1.1, which make rebuilds
+[frozen]
+start = "$build/chroma_lane/final.def"
+keep = ["logic", "placement", "pins", "pin_order", "outline", "clock_tree"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/chroma_lane_func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/chroma_lane_mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/chroma_lane_shift.sdc"]
+
+# Port budgets: the top's plus 30 ps (35 on fetch) for the top's port buffer and wire, and on fetch the clock spread
+[[timing.port]]
+name = "luma_*"
+modes = ["func", "mbist"]
+input_ns = [0, 0.4508]
+output_ns = [0, 0.4508]
+
+[[timing.port]]
+name = "wb_*"
+modes = ["func", "mbist"]
+input_ns = [0, 0.3667]
+output_ns = [0, 0.3667]
+
+[[timing.port]]
+name = "fetch_*"
+modes = ["func", "mbist"]
+input_ns = [0, 0.5821]
+output_ns = [0, 0.5821]
+
+# Scan outputs in the functional modes, where a chain's last lockup latch launches at the falling edge
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "mbist"]
+input_pct = [0, 25]
+output_pct = [0, 25]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# Ring and MBIST hops: 60% outside the lane on each side, so that the top's wire between two lanes keeps a share
+[[timing.port]]
+name = "link_*"
+modes = ["func", "mbist"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "mbist_*"
+modes = ["func", "mbist"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# Reset, scan, and every port in shift
+[[timing.port]]
+name = "*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# Macros
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.v"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Register names
+[[retimed]]
+registers = ["u_cclm_unit.*", "u_fetch_pipe.fetch_rsp_data*"]
+reason = "synthesis names each bit of the CCLM unit's register arrays by both array indices, where the RTL reader folds the inner index into the bit number, so their bits and the response bits that take them pair with nothing by name; the equivalence check of the routed netlist (make lane-equivalence-final) proves the partition equal to its RTL"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock tree and at the end of each chain"
