@@ -928,9 +928,15 @@ $(STAGE_ECO)/cones.tcl: $(STAGE_ECO)/synth.v $(STAGE)/synth.v scripts/eco_cones.
 
 # Spare cells: the grid and the mix of each level (doc/plan.rst, section
 # Spare cells)
-SPARE_FILES = flow/common/eco_spares.tcl
-LANE_SPARE_SETTINGS  =
-STAGE_SPARE_SETTINGS =
+SPARE_FILES   = flow/common/eco_spares.tcl
+SPARE_CLUSTER = INVx1_ASAP7_75t_L:2 BUFx2_ASAP7_75t_L:1 NAND2x1_ASAP7_75t_L:2 NOR2x1_ASAP7_75t_L:2 \
+                AOI21x1_ASAP7_75t_L:1 OAI21x1_ASAP7_75t_L:1 XOR2x1_ASAP7_75t_L:1 DFFHQNx1_ASAP7_75t_L:1
+SPARE_SMALL_CLUSTER = INVx1_ASAP7_75t_L:1 BUFx2_ASAP7_75t_L:1 NAND2x1_ASAP7_75t_L:1 NOR2x1_ASAP7_75t_L:1
+SPARE_COMMON  = SPARE_CLUSTER="$(SPARE_CLUSTER)" SPARE_TIE_CELL=TIELOx1_ASAP7_75t_L SPARE_TIE_FANOUT=8 \
+                SPARE_LAYER_ADJUSTMENT=0.3
+LANE_SPARE_SETTINGS  = $(SPARE_COMMON) SPARE_PITCH="26 24" SPARE_SIGNAL_LAYERS=M2-M6 SPARE_CLOCK_LAYERS=M4-M6
+STAGE_SPARE_SETTINGS = $(SPARE_COMMON) SPARE_PITCH=32 SPARE_SMALL_PITCH=38 SPARE_SMALL_CLUSTER="$(SPARE_SMALL_CLUSTER)" \
+                       SPARE_SIGNAL_LAYERS=M2-M7 SPARE_CLOCK_LAYERS=M4-M7
 
 # The partition: spare cells on its routed layout, then the stock report and
 # stream steps, and its views for the top
@@ -942,8 +948,7 @@ $(LANE_ECO)/spares.hash: FORCE
 $(LANE_ECO)/final.gds: $(LANE_ECO)/spares.hash $(LANE)/final.gds
 	@echo "Spare cells in chroma_lane"
 	@mkdir -p $(LANE_ECO_RESULTS)
-	$(LANE_SPARE_SETTINGS) $(ECO_LAYERS) ECO_SIGNAL_LAYERS=M2-M6 ECO_CLOCK_LAYERS=M4-M6 \
-	SPARE_LEVEL=lane SPARE_DB=$(LANE_RESULTS)/6_final.odb SPARE_OUT=$(LANE_ECO_RESULTS)/6_1_fill.odb \
+	$(LANE_SPARE_SETTINGS) SPARE_LEVEL=lane SPARE_DB=$(LANE_RESULTS)/6_final.odb SPARE_OUT=$(LANE_ECO_RESULTS)/6_1_fill.odb \
 	SPARE_REPORT=$(LANE_ECO)/spares.txt \
 	  $(PNR) flow/common/eco_spares.tcl > $(LANE_ECO)/spares.log 2>&1 || { tail -20 $(LANE_ECO)/spares.log; exit 1; }
 	@tail -3 $(LANE_ECO)/spares.txt
@@ -989,8 +994,7 @@ $(STAGE_ECO)/spares.hash: FORCE
 $(STAGE_ECO)/final.gds: $(STAGE_ECO)/spares.hash $(STAGE_ECO)/function.odb $(LANE_ECO_VIEW_LEF) $(LANE_ECO_VIEW_LIBS)
 	@echo "Spare cells in chroma_stage"
 	@mkdir -p $(STAGE_ECO_RESULTS)
-	$(STAGE_SPARE_SETTINGS) $(ECO_LAYERS) \
-	SPARE_LEVEL=stage SPARE_DB=$(STAGE_ECO)/function.odb SPARE_OUT=$(STAGE_ECO_RESULTS)/6_1_fill.odb \
+	$(STAGE_SPARE_SETTINGS) SPARE_LEVEL=stage SPARE_DB=$(STAGE_ECO)/function.odb SPARE_OUT=$(STAGE_ECO_RESULTS)/6_1_fill.odb \
 	SPARE_REPORT=$(STAGE_ECO)/spares.txt \
 	  $(PNR) flow/common/eco_spares.tcl > $(STAGE_ECO)/spares.log 2>&1 || { tail -20 $(STAGE_ECO)/spares.log; exit 1; }
 	@tail -3 $(STAGE_ECO)/spares.txt
@@ -1086,6 +1090,24 @@ pictures: $(LANE)/final.def $(STAGE)/final.def
 	  openroad -exit -no_init -threads $(THREADS) flow/common/picture.tcl > $(LANE)/picture_small.log 2>&1
 	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=500 PICTURE_LEFS="$(STAGE_LEFS)" PICTURE_DEF=$(STAGE)/final.def PICTURE_PNG=runs/chroma_stage_routed.png \
 	  openroad -exit -no_init -threads $(THREADS) flow/common/picture.tcl > $(STAGE)/picture_small.log 2>&1
+
+# Pictures of the ECOs: the spare cells of each level, and the top's north
+# strip with the change of function's new cells
+NORTH_STRIP_AREA := 0 752 249.264 779.76
+
+.PHONY: eco-pictures
+eco-pictures: $(LANE_ECO)/final.def $(STAGE_ECO)/final.def
+	@mkdir -p runs
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=1200 PICTURE_LEFS="$(LANE_LEFS)" PICTURE_DEF=$(LANE_ECO)/final.def \
+	PICTURE_MARKS="spare_* red" PICTURE_PNG=runs/chroma_lane_spares.png \
+	  openroad -gui -exit -no_init -threads $(THREADS) flow/common/picture_marked.tcl > $(LANE_ECO)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=600 PICTURE_LEFS="$(STAGE_LEFS)" PICTURE_DEF=$(STAGE_ECO)/final.def \
+	PICTURE_MARKS="spare_* red" PICTURE_PNG=runs/chroma_stage_spares.png \
+	  openroad -gui -exit -no_init -threads $(THREADS) flow/common/picture_marked.tcl > $(STAGE_ECO)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=2000 PICTURE_LEFS="$(STAGE_LEFS)" PICTURE_DEF=$(STAGE_ECO)/final.def \
+	PICTURE_MARKS="eco_fn_* yellow u_mbist_ctrl.fail_* cyan spare_* red" PICTURE_MARK_SIZE=6 \
+	PICTURE_AREA="$(NORTH_STRIP_AREA)" PICTURE_PNG=runs/chroma_stage_north_eco.png \
+	  openroad -gui -exit -no_init -threads $(THREADS) flow/common/picture_marked.tcl > $(STAGE_ECO)/picture_north.log 2>&1
 
 include flow/handoff.mk
 include scripts/maps.mk

@@ -1,17 +1,27 @@
 # Test map and partition pins
 
 MAPS               := $(BUILD)/maps
-MAPS_LANE_NETLIST  ?= $(LANE)/final.v
-MAPS_LANE_DEF      ?= $(LANE)/final.def
-MAPS_STAGE_NETLIST ?= $(STAGE)/final.v
-MAPS_STAGE_DEF     ?= $(STAGE)/final.def
+MAPS_LANE_NETLIST  ?= $(LANE_ECO)/final.v
+MAPS_LANE_DEF      ?= $(LANE_ECO)/final.def
+MAPS_STAGE_NETLIST ?= $(STAGE_ECO)/final.v
+MAPS_STAGE_DEF     ?= $(STAGE_ECO)/final.def
 MAPS_CELL_LEFS      = $(filter-out %_tech_1x_201209.lef,$(LANE_LEFS))
 MAPS_LANE_SDCS      = $(foreach mode,func mbist shift,$(mode)=constraints/chroma_lane_$(mode).sdc)
+MAPS_SPARE_LANE_NETLIST  ?= $(MAPS_LANE_NETLIST)
+MAPS_SPARE_LANE_DEF      ?= $(MAPS_LANE_DEF)
+MAPS_SPARE_STAGE_NETLIST ?= $(MAPS_STAGE_NETLIST)
+MAPS_SPARE_STAGE_DEF     ?= $(MAPS_STAGE_DEF)
+MAPS_SPARE_TIE_FANOUT    ?= 8
 
 # $(1) top netlist, $(2) partition netlist, $(3) output
 test_map = python3 scripts/test_map.py --stage-netlist $(1) --stage-def $(MAPS_STAGE_DEF) \
   --lane-netlist $(2) --lane-def $(MAPS_LANE_DEF) --lane-lef $(LANE_VIEW_LEF) \
   --cell-lefs $(MAPS_CELL_LEFS) --out $(3)
+
+# $(1) partition netlist, $(2) partition DEF, $(3) top netlist, $(4) output
+spare_map = python3 scripts/spare_map.py --lane-netlist $(1) --lane-def $(2) --stage-netlist $(3) \
+  --stage-def $(MAPS_SPARE_STAGE_DEF) --lane-lef $(LANE_VIEW_LEF) --cell-lefs $(MAPS_CELL_LEFS) \
+  --tie-fanout $(MAPS_SPARE_TIE_FANOUT) --out $(4)
 
 # $(1) partition constraints, $(2) output
 partition_pins = python3 scripts/partition_pins.py --lane-lef $(LANE_VIEW_LEF) --lane-netlist $(MAPS_LANE_NETLIST) \
@@ -28,14 +38,17 @@ doc-maps:
 	@mkdir -p $(MAPS)
 	$(call test_map,$(MAPS_STAGE_NETLIST),$(MAPS_LANE_NETLIST),$(MAPS)/test_map.rst)
 	$(call partition_pins,$(MAPS_LANE_SDCS),$(MAPS)/partition_pins.rst)
+	$(call spare_map,$(MAPS_SPARE_LANE_NETLIST),$(MAPS_SPARE_LANE_DEF),$(MAPS_SPARE_STAGE_NETLIST),$(MAPS)/spare_map.rst)
 	cp $(MAPS)/test_map.rst doc/test_map.rst
 	cp $(MAPS)/partition_pins.rst doc/partition_pins.rst
+	cp $(MAPS)/spare_map.rst doc/spare_map.rst
 
 # Plant one fault for each generator input that a layout change can break,
 # and require each run to stop without writing its table: the first SRAM
 # macro taken out of the partition netlist, the scan input of the first scan
-# flop of the top left open, and the fetch budgets taken out of the
-# partition's constraints.
+# flop of the top left open, the fetch budgets taken out of the
+# partition's constraints, the partition's layout from before the spare
+# ECO, and the first tied input of a spare left open.
 MAPS_FAULT := $(MAPS)/fault
 
 # $(1) fault, $(2) command, $(3) expected message
@@ -54,7 +67,10 @@ doc-maps-fault:
 	  $(MAPS_LANE_NETLIST) > $(MAPS_FAULT)/lane_macro.v
 	sed '0,/\.SI([^)]*)/s//.SI()/' $(MAPS_STAGE_NETLIST) > $(MAPS_FAULT)/stage_cut.v
 	sed '/^set fetch_budget/,/^budget_outputs.*fetch_budget/d' constraints/chroma_lane_func.sdc > $(MAPS_FAULT)/lane_func.sdc
+	sed '0,/\.\([A-Z0-9]*\)(spare_tie_[^)]*)/s//.\1()/' $(MAPS_SPARE_LANE_NETLIST) > $(MAPS_FAULT)/lane_untied.v
 	$(call maps_fault,macro,$(call test_map,$(MAPS_STAGE_NETLIST),$(MAPS_FAULT)/lane_macro.v,$(MAPS_FAULT)/macro.rst),.*macro)
 	$(call maps_fault,chain,$(call test_map,$(MAPS_FAULT)/stage_cut.v,$(MAPS_LANE_NETLIST),$(MAPS_FAULT)/chain.rst),chain .* cut)
 	$(call maps_fault,budget,$(call partition_pins,func=$(MAPS_FAULT)/lane_func.sdc,$(MAPS_FAULT)/budget.rst),fetch_.* has no budget)
+	$(call maps_fault,spares,$(call spare_map,$(LANE)/final.v,$(LANE)/final.def,$(MAPS_SPARE_STAGE_NETLIST),$(MAPS_FAULT)/spares.rst),.*holds no spare cells)
+	$(call maps_fault,untied,$(call spare_map,$(MAPS_FAULT)/lane_untied.v,$(MAPS_SPARE_LANE_DEF),$(MAPS_SPARE_STAGE_NETLIST),$(MAPS_FAULT)/untied.rst),.*is not tied)
 	@echo "the map generators failed on every planted fault, as they must"

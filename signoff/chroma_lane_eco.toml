@@ -16,6 +16,8 @@ gds = "$build/chroma_lane_eco/final.gds"
 [frozen]
 start = "$build/chroma_lane/final.def"
 keep = ["logic", "placement", "pins", "pin_order", "outline", "clock_tree"]
+except = ["spare_*"]
+reason = "the spare flops (spare_*_dffhqn_*) are unused cells with clock and data tied low, outside the scan chains and the clock tree; they count as added registers in logic and as added sinks in clock_tree"
 
 # Modes
 [[mode]]
@@ -110,3 +112,24 @@ reason = "synthesis names each bit of the CCLM unit's register arrays by both ar
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock tree and at the end of each chain"
+
+# The ECO's own targets (doc/plan.rst, section Spare cells)
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 700
+
+[[goal]]
+figure = "nets_rerouted"
+max = 200
