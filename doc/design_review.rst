@@ -150,3 +150,45 @@ Findings of the specification work
        block row 15 has the next block's beat 0 behind it in the intake.
      - ``test=mixed_order``: four luma orders in turn over pictures three CTUs wide, luma throttled, half words held by
        entries of the previous CTU and by merged entries not yet written
+
+Review of the release 1.2 ECOs
+------------------------------
+
+The plan of the change of function and the spare cells (plan, section ECOs of release 1.2) was reviewed in the same
+way for faults at limits, errors and mode changes. Its four faults were fixed before any ECO was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The ECO configuration reuses the level's design file, so ``rtl`` and the bench judge the ECO'd netlist against
+       release 1.1's RTL. ID and FAILSUM then differ.
+     - high
+     - the top's ECO configuration has a design file of its own (``designs/chroma_stage_eco.json``) that names the
+       patched copy of the RTL, the model and the bench, which ``make eco-source`` writes before the command runs
+     - ``rtl`` and ``bench`` pass on the ECO configuration; the patched bench, run once on the unpatched RTL, fails
+       (ECO bench record)
+   * - E2
+     - Sweeping the gates that the change leaves dead removes start cells, so [frozen] placement fails.
+     - medium
+     - the 17 start gates left without a load stay in place and are listed in the ECO's report; nothing is removed
+     - [frozen] placement passes with 0 changes, and ``cells_removed`` is 0 (ECO run record)
+   * - E3
+     - New functional or spare flops outside the chains break full scan, or the scan-shift check's rule that every
+       scan flop is on one chain.
+     - high
+     - the 14 FAILSUM flops are scan flops stitched into a top chain in placement order; the spare flops are plain
+       flops with clock and data tied, which are not scan flops
+     - the scan-shift checks of both levels pass on the ECO'd netlists, with the top chains at 10,234 to 10,249 flops
+   * - E4
+     - About 84 spares at the top cannot come within 20 um of cells in strips 760 um long.
+     - medium
+     - the top's count follows from a grid per strip: full clusters at 32 um along the north strip, small clusters at
+       38 um along the channels, the south strip and the side strips, 416 spares in all
+     - the spare map gives the largest distance from a cell to a cluster for each level and strip, at most 18.9 um

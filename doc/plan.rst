@@ -312,6 +312,106 @@ Each partition's ``scan_out`` is held low outside test mode by an AND with ``sca
 lockup latch, with a buffer at the port. The RTL ties these outputs low, the chain's last stage has no reset, and in
 the functional modes the output then carries neither an unknown nor a path to time.
 
+ECOs of release 1.2
+-------------------
+
+Release 1.2 changes the top's function and adds spare cells to both levels, each as an ECO on the routed databases
+of release 1.1. The RTL, the flow scripts and the sign-off configurations of release 1.1 stay as they are, so
+``make`` rebuilds those databases first. The change of function is a patch (``eco/failsum.patch``) that ``make
+eco-source`` applies to a copy of the RTL, the model and the bench in ``build/eco/src``. Each ECO writes a flow
+variant of its own (``eco``), which the flow's report and stream steps finish. The partition's views are written
+again from its ECO'd layout, one corner per session, with the pins and pin order of release 1.1.
+
+Change of function
+~~~~~~~~~~~~~~~~~~
+
+The register target gains FAILSUM and a new ID (interface document, section Register target). The MBIST controller
+counts FAILSUM as the fail flags arrive in the shift phase. The first flag of a shift restarts COUNT and FIRST, COUNT
+adds each set flag, and since the lowest macro arrives last, each set flag loads FIRST with the macro number that
+the shift count gives. So FAILSUM changes only in the shift phase and then agrees with FAIL0 to FAIL3, and the reset
+gives it 0x007F_0000 as it gives the flags 0. This takes 14 flops, a 7-bit increment and a 7-bit subtraction from a
+constant. Decoding the flags instead takes no flop, but a 102-input population count and a 102-input priority
+encoder of several hundred gates, on a path from the flag registers through the read mux that would use most of a
+cycle at SS in the north strip. Counting was chosen for its size and its slack, at the cost of 14 scan flops.
+
+The patched top synthesizes to 1,366 cells against 1,288, of which 342 registers against 328. The ECO copies into the
+routed top the fan-in cones of the 14 new flops and of the 14 read data bits whose function changes (bits 6:0 and
+22:16 of the read data, which hold COUNT, FIRST and the changed bits of ID), as the patched synthesis gives them:
+175 gates and the 14 flops, 189 cells. The cones join the start layout at the outputs of 126 existing registers. The
+old cones of the changed read bits keep driving nothing: 17 start gates are left without a load, in place and
+listed in the ECO's report, so that no start cell is removed. The new flops are scan flops, stitched into one top
+chain between two flops of the MBIST controller in placement order, with the clock and scan enable of the flop that
+follows them. That chain grows by 14 flops, and the eight top chains stay within 0.2% of each other (10,234 to
+10,249 flops). The new cells are placed only in free sites of the north strip, at most 4.2 um from where their nets
+put them, and the touched nets are routed again. The ECO's timing at SS and FF is given in the run record (ECOs of
+release 1.2).
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells are added to the routed database of each level by an ECO, in sites that only fillers held, with every
+start cell locked. At the top they follow the change of function. They stand in clusters on a regular grid. Every
+spare input is tied low by a ``TIELOx1`` of its own cluster, every output is left open, and spares and tie cells are
+kept from later repair by dont_touch. Only the tie nets are routed, and the fillers are put back. The spare map (Spare
+cells) lists each spare with its place.
+
+=================  ============  =====  =============================================================
+cell               full cluster  small  use
+=================  ============  =====  =============================================================
+``INVx1``          2             1      polarity, the most frequent fix
+``BUFx2``          1             1      a long new wire, or a hold delay
+``NAND2x1``        2             1      gating a term
+``NOR2x1``         2             1      gating a term
+``AOI21x1``        1                    an and-or term in one stage
+``OAI21x1``        1                    an or-and term in one stage
+``XOR2x1``         1                    an inverted or compared bit
+``DFFHQNx1``       1                    a pipeline or state bit
+``TIELOx1``        3             1      ties, at most 8 inputs each
+=================  ============  =====  =============================================================
+
+The spare flop is a plain flop without scan or reset, with clock and data tied, so it is an unused cell on no scan
+chain and in no clock tree. Neither the kit's Liberty nor the constraints set a fanout limit, so each tie cell feeds
+at most 8 inputs. A full cluster has 22 inputs and takes three tie cells, a small one has 6 and takes one.
+
+The partition has 54,849 placed standard cells, fillers and taps left out, so 1% is 549 spares, or 50 full clusters
+of 11. Its grid covers the core with 10 x 5 clusters at a pitch of 23.5 x 23.3 um, so a cell is at most 16.6 um from
+a cluster in the logic band. A cluster whose grid point falls on a macro goes to the free sites nearest it, along the
+macros' south edge and in the logic gap between the dsY and above stores, and a cell among the macros is at most
+17.9 um from one.
+
+The top's cells stand in narrow strips, where 1% of its own cells would give about 84 spares and leave cells of the
+760 um side strips up to about 90 um from a spare. The count therefore follows from a grid that brings every strip
+within 20 um. For clusters on the middle line of a strip of half width ``w``, a pitch ``p`` leaves a cell at most
+``sqrt((p/2)^2 + w^2)`` away. The north strip (19.4 um high) holds the register target, the MBIST controller and
+the reset synchronizers and gets full clusters at a pitch of 32 um, 8 clusters at 31.0 um. The channels (8.0 um),
+the south strip (6.4 um) and the west and east strips (5.5 um) hold port buffers, ring and MBIST hops, and get small
+clusters at a pitch of 38 um: 7 along each channel and the south strip at 35.5 um, and 20 along each side strip at
+37.6 um.
+
+=========  ========  ======  =========  =========  =====================================================
+level      clusters  spares  tie cells  new cells  largest distance from a cell to a cluster
+=========  ========  ======  =========  =========  =====================================================
+partition  50        550     150        700        16.6 um (logic band), 17.9 um (macro band)
+top        90        416     106        522        18.1 um (north), 17.7 to 17.9 um (channels, south),
+                                                   18.9 um (west, east)
+=========  ========  ======  =========  =========  =====================================================
+
+Distances run from a cell's centre to the centre of the nearest cluster. With six partitions the block holds 3,716
+spares.
+
+Bounds of the ECOs
+~~~~~~~~~~~~~~~~~~
+
+Each ECO configuration holds the sign-off command's [frozen] figures to targets of its own. No start cell may move,
+go or change size, so ``cells_moved``, ``cells_removed`` and ``cells_resized`` must be 0. The ECOs add exactly their
+cells, so ``cells_added`` is at most 700 in the partition and 711 at the top (189 for the change of function and 522
+spares). A rerouted net is a new net or a start net whose pins changed, plus the neighbours that the router moves to
+reach the new pins. The partition's new nets are its 150 tie nets, and its spare ECO rerouted 176 nets, so the bound
+is 200. At the top, the change of function touches 317 nets (its 189 new nets, the outputs of the 126 registers that feed
+the cones, the old data nets of the changed bits, and the scan, clock and enable nets of the stitch, some of them the
+same) and the spares 106 tie nets, and with room for the router's neighbours the bound is 480. The spare flops and the new FAILSUM flops are added registers and clock sinks, which the
+configurations list under the [frozen] ``except`` with their reasons.
+
 Verification
 ------------
 
