@@ -53,7 +53,7 @@
     "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=mbist +seed=2",
+      "+test=mbist_faults +seed=2 +edge_faults",
       "+test=mbist_traffic +seed=3",
       "+test=resets +seed=4",
       "+test=reg_resets +seed=5",

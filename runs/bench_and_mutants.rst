@@ -83,18 +83,25 @@ when a write takes an aggressor bit from 0 to 1 (rise) or from 1 to 0 (fall). Ea
 changes, and the testbench fails the run unless every planted fault sits in exactly one macro. The top's sign-off
 configuration runs the bench on these models for all three macro kinds.
 
-``mbist_faults`` plants, after the clean runs of ``test=mbist``:
+``mbist_faults`` starts MBIST four times, each time as the first register access after a reset, and plants the
+faults before the second and the third run:
 
-#. a stuck bit in macro ``p`` of lane ``p mod 6`` for every position ``p`` from 0 to 16, alternately at 0 and 1,
-   beside 85 clean macros (flags 0, 6, 12, 18, 24, 30, 36, 42, 48, 54, 60, 66, 72, 78, 84, 90 and 96);
-#. one coupling fault in each lane, with the aggressor word above the victim word (lane 0 macro 2, lane 1 macro 8,
-   lane 2 macro 10, lane 3 macro 13, lane 4 macro 15, lane 5 macro 16). A rising coupling to 1 shows only in the
-   third March element, down (r0, w1), and a falling coupling to 0 only in the fourth, down (r1, w0);
+#. no fault, after the power-up resets (this run gives ``bench_mbist_cycles``);
+#. after a core reset, a stuck bit in macro ``p`` of lane ``p mod 6`` for every position ``p`` from 0 to 16,
+   alternately at 0 and 1, beside 85 clean macros (flags 0, 6, 12, 18, 24, 30, 36, 42, 48, 54, 60, 66, 72, 78, 84, 90
+   and 96);
+#. after a register reset, one coupling fault in each lane, with the aggressor word above the victim word (lane 0
+   macro 2, lane 1 macro 8, lane 2 macro 10, lane 3 macro 13, lane 4 macro 15, lane 5 macro 16). A rising coupling to
+   1 shows only in the third March element, down (r0, w1), and a falling coupling to 0 only in the fourth, down (r1,
+   w0);
 #. no fault.
 
+Traffic on two lanes follows the last run. Up to commit feec6d8 the run began with the three clean runs of
+``test=mbist`` and planted the faults in two more runs (Bench time, below).
+
 After each run FAIL0 to FAIL3 must equal the planted flags bit for bit, with STATUS bit 2 and ``mbist_fail`` set
-exactly when a flag is. During each faulty run FAIL0 to FAIL3 are also read while BUSY, and must still hold the
-previous run's flags.
+exactly when a flag is. During the second to fourth run FAIL0 to FAIL3 are also read while BUSY, and must still
+hold the previous run's flags, which are all 0 before the second run.
 
 ``handshake_resets`` measures an undisturbed register read (``reg_ack`` rises 36 and falls 52 core cycles after
 ``reg_req``) and then asserts, at every offset from 0 to 52 core cycles after the request rises, the core reset
@@ -195,3 +202,204 @@ The partition's bench (signoff/chroma_lane.toml) was not run again after its ben
 which its register file model now reads. The bound of four ``clk_reg`` cycles on ``reg_ack`` after a core reset
 reads the specification's "about three" with one cycle for the synchronizer's phase, and the clean design keeps
 within 3 core cycles of the release.
+
+Bench time and the partition's MBIST faults
+-------------------------------------------
+
+Uncommitted changes on feec6d8. The bench's note of 81 s came from two configurations running side by side. Alone
+at four threads on a quiet machine, ``signoff run signoff/chroma_stage.toml --only design,bench -j 4`` gave the
+top's runs 51 s in all and the partition's 45 s. A profile of ``handshake_resets`` shows the six lanes' logic at the
+top and the testbench's own code nowhere near it, so each run's time follows its core cycles, at 0.17 to 0.30 ms a
+cycle (the most in MBIST, where every macro is accessed). The after times come from the same command on the final
+bench, with other work on the machine (load average 5 to 7), so the cycle counts are the firmer figure:
+
+::
+
+  before:  note: the runs took 51 s in all; over 40 s makes gatesim and mutants slow     (chroma_stage)
+           note: the runs took 45 s in all; over 40 s makes gatesim and mutants slow     (chroma_lane)
+  after:   note: the runs took 48 s in all; over 40 s makes gatesim and mutants slow     (chroma_stage)
+           note: the runs took 42 s in all; over 40 s makes gatesim and mutants slow     (chroma_lane)
+
+Time per run
+~~~~~~~~~~~~
+
+The top's runs:
+
+==========================  =============  ============  ==========  =========
+run                         cycles before  cycles after  s before    s after
+==========================  =============  ============  ==========  =========
+``handshake_resets``        58,395         58,395        9.9         10.5
+``pictures``                32,617         32,617        7.1         7.4
+``backpressure``            25,469         16,964        5.3         3.8
+``mbist_traffic``           23,908         23,908        7.1         5.2
+``mbist_faults``            23,007         16,265        5.5         3.7
+``mixed_order``             19,496         19,496        4.0         5.8
+``modes``                   14,050         6,497         2.6         1.4
+``workload``                13,287         13,287        3.1         3.3
+``resets`` (random start)   12,133         12,133        2.4         2.3
+``blocks``                  10,472         10,472        2.1         2.3
+``ring``                    6,734          6,734         1.4         1.4
+``params``                  5,392          5,392         1.0         1.1
+all                         244,962        222,160       51          48
+==========================  =============  ============  ==========  =========
+
+The partition's bench runs ``reg_resets`` (30,636 cycles, 5.5 s) in place of ``handshake_resets``, and now
+``mbist_faults`` (16,265 cycles, 4.0 s) in place of ``mbist`` (12,898 cycles, 3.1 s). It goes from 227,030 to
+214,401 cycles. Scaled by cycles from the quiet run, the top's runs would take about 46 s and the partition's about
+42 s.
+
+What was shortened
+~~~~~~~~~~~~~~~~~~
+
+``mbist_faults`` plants its faults in the MBIST runs that follow the core reset and the register reset, instead of in
+two more runs after three clean ones. Each run is still the first register access after its reset and is checked as
+before (CYCLES, ``mbist_done``, every register, SCRATCH across the register reset). A false flag in any clean macro
+now shows as a difference from the planted flags, the held flags are still read while BUSY with 17 flags set before
+the third run and 6 before the fourth, and the fourth run still shows every flag and ``mbist_fail`` falling back to 0.
+The run takes four MBIST runs instead of six.
+
+``modes`` codes its four CTUs on four lanes at once, each DM shape at its old CTU column (4x2 at column 0 on lane 0
+to 32x2 at column 3 on lane 3). The CTUs to the left of a shape are large blocks over Z-order luma, which name no
+position of the split CUs. The run still checks the DM at all 960 positions and at none of the 64 others.
+
+``backpressure`` opens with a picture 14 CTUs wide instead of 30, so lane 0 ends row 0 and reaches CTU 6 of the next
+picture, which releases lane 1, after 21 CTUs instead of 37. The run's counters match the old ones:
+
+::
+
+  before: write-back held for the ring, longest in cycles reached 1172 times
+          luma held at block row 15 for the ring reached 784 times
+          66 half words found the merge buffer full, 0 only through entries of the previous CTU, 7 only through ...
+  after:  write-back held for the ring, longest in cycles reached 1166 times
+          luma held at block row 15 for the ring reached 774 times
+          66 half words found the merge buffer full, 0 only through entries of the previous CTU, 7 only through ...
+
+Runs that were not shortened
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``handshake_resets`` is a quarter of the top's time. Each of its 371 cases asserts a reset at one core cycle of an
+access and then makes the first access after it. Because ``clk_reg`` is exactly eight core cycles, each offset pairs
+a state of the handshake with a phase of the reset's release against ``clk_reg``, and none repeats another. A case
+lasts about 157 cycles, nearly all of it the specification's minimums: the 32-cycle core reset, the readies after
+it, three ``clk_reg`` cycles, and a 52-cycle access.
+
+``pictures`` needs lane 2 to read the above row at CTU columns 16 to 31, so the 4096-wide picture must run three full
+rows of 32 CTUs, and a CTU takes at least 512 cycles of luma. The small pictures after it hold lanes 1 to 3 by
+number, which ties them to the lanes that the large picture occupies.
+
+``mbist_traffic`` is five MBIST runs of 2,708 cycles or more, which the March sets, each launched at another offset of
+the traffic. ``mixed_order`` was tried with its six pictures split over lanes 0 to 2 and 3 to 5, which halves it,
+but then no half word was held by a merged entry not yet written, so that run stays as it was.
+
+The top's runs stay 6 to 8 s above the command's 40 s, and the partition's about 2 s. Most of the top's excess is
+what ``handshake_resets`` added to ``reg_resets`` (27,759 cycles, about 5 s).
+
+MBIST faults in the partition's bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+designs/chroma_lane.json runs ``+test=mbist_faults +seed=2 +edge_faults`` in the place of ``test=mbist``. The
+partition's configuration gives the bench's model to the register files alone, and the two SRAM kinds take the kit's
+models, which do not read the fault table (``0 of 12 macros held data at their first edge`` counts only the twelve
+register files). With ``+edge_faults`` the run plants its faults in the edge stores only, macros 15 and 16 of every
+lane:
+
+=============  ===========================================================  =====================================
+run            faults                                                       flags
+=============  ===========================================================  =====================================
+second         a stuck bit in macro 15 of lanes 0, 2 and 4 and macro 16 of  15, 33, 49, 67, 83, 101
+               lanes 1, 3 and 5, at 0 in lanes 0, 1, 4 and 5, at 1 in
+               lanes 2 and 3
+third          a coupling fault in the other edge store of each lane,       16, 32, 50, 66, 84, 100
+               rising in lanes 0, 2 and 4, falling in lanes 1, 3 and 5
+=============  ===========================================================  =====================================
+
+Every lane and each of FAIL0 to FAIL3 gets flags. The run passed in the partition's bench:
+
+::
+
+  [6250] mbist_faults: MBIST done in 2723 cycles (CYCLES 2708), mbist_fail 1
+  mbist_faults: FAIL0 to FAIL3 compared with the planted flags 0x20000800080002000200008000
+  [9729] mbist_faults: MBIST done in 2731 cycles (CYCLES 2708), mbist_fail 1
+  mbist_faults: FAIL0 to FAIL3 compared with the planted flags 0x10001000040004000100010000
+
+The full plan in the partition's bench needs the bench's SRAM models under the partition's [[macro]] entries.
+
+The partition's mutant draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/chroma_lane.toml --only mutants -j 2`` on these changes, 15 minutes, draws the same 50
+mutants as clean-signoff-4:
+
+::
+
+  PASS  mutants      2 of 2 items passed, 894 s
+  all 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+  control 95 % (at least 70), 19 of 20 caught (2 others proved equivalent)
+
+Survivor 110 is now caught by ``mbist_faults`` (``ERROR: [edge 6189] mbist_fail is 0 with 6 macros faulty``). Every
+other mutant keeps its verdict, and mutant 21, which ``modes`` caught before, is still caught there. The five
+survivors that remain change nothing at the ports, as reading the RTL shows (none of them was proved):
+
+======  ===================================================  ==========================================================
+number  change                                               why the ports stay the same
+======  ===================================================  ==========================================================
+15      ``ce_q`` stuck at 1 in ``read_q`` of above-store     The read-data register also loads in cycles without an
+        macro 2                                              access. The macro's output changes only at an access, and
+                                                             after a write it holds the overwritten word, but every
+                                                             reader takes the register in the cycle after its own read,
+                                                             when both versions hold the word that was read.
+16      ``ring_row_valid`` reset to 1                        In the first cycle after the reset one ring pair register
+                                                             loads the beat fields. The reset's clear loaded every pair
+                                                             from the same fields, and no write-back beat can arrive
+                                                             before the readies rise, so the pair keeps its value.
+18      reset value of ``slot_ctu_x`` 4 instead of 0         The first beat of each slot's CTU writes the slot before
+                                                             any reader uses it, since the context, the fetch gates and
+                                                             the ring all wait for that CTU's header.
+28      ``entry_high`` set at every claim of the mode store  Only a flushed entry reads ``entry_high``, and only a half
+                                                             whose partner went ahead through a read-modify-write is
+                                                             flushed. In coding order the left 8x8 block of a pair,
+                                                             the low half, always arrives first, so a flushed entry
+                                                             always holds a high half.
+106     ``describe2_valid`` stuck at 1 in the CCLM unit      The stages after it then reload every cycle, but from
+                                                             registers that change only with a new description, and
+                                                             reset and MBIST open the same gates, so they hold the same
+                                                             values in the same cycles.
+======  ===================================================  ==========================================================
+
+The top's mutant draw and coverage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's draw is also unchanged. ``--only mutants -j 2`` took 27 minutes and gave 27 of 30 (90%) and 19 of 20
+(95%), with the survivors of clean-signoff-4 (9, 11, 15 and 101), which the record above answers. Thirteen mutants
+are now caught first by ``modes`` or ``workload``, which run earlier in the check now that they are shorter, and none
+changed its verdict. Both levels' ``--only coverage -j 2`` took about 3 minutes and reached the figures of
+clean-signoff-4:
+
+=============  =============================  ==============================  ======================================
+level          lines                          branches                        not reached
+=============  =============================  ==============================  ======================================
+chroma_lane    99.902% (1,019 of 1,020)       99.497% (396 of 398)            mode_store.sv:323, ctu_control.sv:202
+chroma_stage   99.915% (1,181 of 1,182)       99.370% (473 of 476)            mode_store.sv:323, reset_ctrl.sv:37
+                                                                              and 38
+=============  =============================  ==============================  ======================================
+
+=============  =====================  ======================  =====================  ======================
+level          all, clean-signoff-4   all, now                control, same run      control, now
+=============  =====================  ======================  =====================  ======================
+chroma_lane    26 of 30 (87%)         26 of 30 (87%)          18 of 20 (90%)         19 of 20 (95%)
+chroma_stage   27 of 30 (90%)         27 of 30 (90%)          19 of 20 (95%)         19 of 20 (95%)
+=============  =====================  ======================  =====================  ======================
+
+The [[fault]] entries of the top still fail where they must. ``--only faults -j 4`` passed 8 of its 9 items in 14
+minutes, each MBIST patch failing ``mbist_faults``, ``merge_buffer_seven`` failing ``mixed_order`` and
+``reset_answer_lost`` failing ``handshake_resets``. The ninth, ``crossing_false_path``, stopped as in the earlier
+record (``error crossing_false_path: constrained does not run without the fault either``), because this build
+folder has no layout of the top.
+
+Not checked
+~~~~~~~~~~~
+
+The gate-level check (``gatesim``) was not run on these changes at either level, so the partition's gate-level
+runs of ``mbist_faults +edge_faults`` are untried. The five remaining survivors of the partition's draw are answered
+by reading the RTL, not by a proof. The partition plants faults in its register files only, until its
+configuration gives the two SRAM kinds the bench's models.

@@ -145,6 +145,7 @@ module chroma_stage_tb;
   bit          host_abort;
   int          mbist_cycles_figure;
   int          mbist_own_figure;
+  bit          edge_faults;
 
   // checks and counters
   logic [16:0] last_luma_header [N];
@@ -1365,44 +1366,72 @@ module chroma_stage_tb;
     end
   endtask
 
-  // MBIST as in the clean run, then faulty macros beside clean ones: stuck bits covering every macro position and
-  // every lane, then coupling faults that only the descending elements find, then a clean run again
+  // MBIST as the first access after each reset, with faulty macros beside clean ones in the runs after the core
+  // and the register reset: stuck bits covering every macro position and every lane, then coupling faults that
+  // only the descending elements find. A clean run and traffic follow.
   task automatic test_mbist_faults();
     logic [MACROS-1:0] faulty;
+    logic [31:0]       value;
 
-    test_mbist();
-    drain();
+    wait_out_of_reset();
+    $display("[%0d] %s: MBIST as the first access after the power-up resets", edge_count, test_name);
+    mbist_run(0);
+    $display("FIGURE mbist_cycles %0d", mbist_cycles_figure);
+    $display("%s: %0d core cycles from the start write to mbist_done", test_name, mbist_own_figure);
 
-    // stuck bits
+    // stuck bits, run after a core reset
     faulty = '0;
     macro_fault_pkg::clear_all();
-    for (int position = 0; position < 17; position++) begin
-      plant_stuck(position % 6, position, position[0], faulty);
+    if (edge_faults) begin
+      for (int lane = 0; lane < N; lane++) begin
+        plant_stuck(lane, 15 + lane % 2, lane[1], faulty);
+      end
+    end else begin
+      for (int position = 0; position < 17; position++) begin
+        plant_stuck(position % 6, position, position[0], faulty);
+      end
     end
     arm_faults();
-    $display("[%0d] %s: MBIST with %0d stuck bits among %0d macros", edge_count, test_name, $countones(faulty),
-             MACROS);
+    core_reset(32, 0);
+    wait_out_of_reset();
+    $display("[%0d] %s: MBIST with %0d stuck bits among %0d macros, as the first access after a core reset",
+             edge_count, test_name, $countones(faulty), MACROS);
     mbist_run(0, 1, faulty, 1);
     $display("%s: FAIL0 to FAIL3 compared with the planted flags 0x%026h", test_name, faulty);
 
-    // coupling faults, one in each lane
+    // coupling faults, one in each lane, run after a register reset
     faulty = '0;
     macro_fault_pkg::clear_all();
-    plant_coupling(0, 2, 1, faulty);
-    plant_coupling(1, 8, 0, faulty);
-    plant_coupling(2, 10, 1, faulty);
-    plant_coupling(3, 13, 0, faulty);
-    plant_coupling(4, 15, 1, faulty);
-    plant_coupling(5, 16, 0, faulty);
+    if (edge_faults) begin
+      for (int lane = 0; lane < N; lane++) begin
+        plant_coupling(lane, 16 - lane % 2, !lane[0], faulty);
+      end
+    end else begin
+      plant_coupling(0, 2, 1, faulty);
+      plant_coupling(1, 8, 0, faulty);
+      plant_coupling(2, 10, 1, faulty);
+      plant_coupling(3, 13, 0, faulty);
+      plant_coupling(4, 15, 1, faulty);
+      plant_coupling(5, 16, 0, faulty);
+    end
     arm_faults();
-    $display("[%0d] %s: MBIST with %0d coupling faults", edge_count, test_name, $countones(faulty));
+    reg_write(ADDR_SCRATCH, 32'hC0DE_0042);
+    reg_reset(4);
+    $display("[%0d] %s: MBIST with %0d coupling faults, as the first access after a register reset", edge_count,
+             test_name, $countones(faulty));
     mbist_run(0, 1, faulty, 1);
     $display("%s: FAIL0 to FAIL3 compared with the planted flags 0x%026h", test_name, faulty);
+    reg_check(ADDR_SCRATCH, value);
 
     // clean again
     macro_fault_pkg::clear_all();
     $display("[%0d] %s: MBIST with no fault after the faulty runs", edge_count, test_name);
     mbist_run(0, 1, '0, 1);
+
+    // traffic after the last run
+    new_picture(30, 17, 1, 0, 1, LUMA_MIXED, CHROMA_MIXED, 0, 1);
+    start_traffic();
+    wait_idle(20000);
   endtask
 
   // MBIST launched in mid-traffic, then traffic checked after the restart at a picture
@@ -1865,8 +1894,9 @@ module chroma_stage_tb;
     engines.throttle(20, 25, 20);
     engines.lanes[0].luma_throttle = 3;
 
-    // row 0 in full, the rows below stop early; lane 1 runs past the CTUs that take the held words
-    engines.begin_picture(30, 17, 1);
+    // Row 0 in full, the rows below stop early, and lane 1 runs past the CTUs that take the held words. The
+    // picture is 14 CTUs wide, so that lane 0 reaches the next picture soon.
+    engines.begin_picture(14, 17, 1);
     engines.add_rows(0, 0, LUMA_MIXED, CHROMA_LARGE, 0);
     engines.add_rows(1, 1, LUMA_MIXED, CHROMA_MIXED, 0, 12);
     engines.add_rows(2, 5, LUMA_MIXED, CHROMA_MIXED, 0, 2);
@@ -1911,10 +1941,13 @@ module chroma_stage_tb;
     settle_register_side();
     $display("[%0d] %s: 4x2, 8x2, 16x2 and 32x2 chroma blocks over 8x16, 8x32 and 8x64 luma CUs", edge_count,
              test_name);
-    new_picture(30, 17, 1, 0, 0, LUMA_SPLITS, CHROMA_DM_4X2, 0, 4);
-    engines.set_styles(0, engines.pictures, 0, 1, LUMA_SPLITS, CHROMA_DM_8X2, 0);
-    engines.set_styles(0, engines.pictures, 0, 2, LUMA_SPLITS, CHROMA_DM_16X2, 0);
-    engines.set_styles(0, engines.pictures, 0, 3, LUMA_SPLITS, CHROMA_DM_32X2, 0);
+
+    // Each shape at its own CTU column, on a lane of its own, so that the four CTUs run side by side. The CTUs
+    // to the left of it are large blocks over Z-order luma, which name no DM position of the split CUs.
+    for (int shape = 0; shape < 4; shape++) begin
+      new_picture(30, 17, 1, 0, 0, LUMA_ZORDER, CHROMA_LARGE, 0, shape + 1, shape);
+      engines.set_styles(shape, engines.pictures, 0, shape, LUMA_SPLITS, CHROMA_DM_4X2 + shape, 0);
+    end
     start_traffic();
     wait_idle(60000);
     positions = 0;
@@ -2104,6 +2137,8 @@ module chroma_stage_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    // The partition's configuration gives the fault table's model to the register files alone
+    edge_faults = $test$plusargs("edge_faults");
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 0.84175;
     end
