@@ -413,7 +413,7 @@ The register port is a four-phase handshake on ``clk_reg``. You raise ``reg_req`
 =========  ==========  ======  =============================================================================
 address    name        access  meaning
 =========  ==========  ======  =============================================================================
-``0x000``  ID          R       ``0x4353_0001``
+``0x000``  ID          R       ``0x4353_0002`` since the ECO of release 1.2 (``0x4353_0001`` before it)
 ``0x004``  CONTROL     W       bit 0: write 1 to start MBIST; ignored while BUSY
 ``0x008``  STATUS      R       bit 0 BUSY, bit 1 DONE (since the last start), bit 2 FAIL (of the last run)
 ``0x00C``  CYCLES      R       core cycles from the start to the end of the last MBIST run
@@ -422,6 +422,7 @@ address    name        access  meaning
 ``0x018``  FAIL2       R       fail flags of macros 64 to 95
 ``0x01C``  FAIL3       R       fail flags of macros 96 to 101 in bits 5:0
 ``0x020``  SCRATCH     R/W     32 bits kept for the host
+``0x024``  FAILSUM     R       COUNT in bits 6:0, FIRST in bits 22:16, added by the ECO of release 1.2
 =========  ==========  ======  =============================================================================
 
 Addresses are decoded in full, so other addresses (unaligned ones too) read 0 and ignore writes. CONTROL reads 0. A
@@ -429,6 +430,12 @@ start clears DONE and FAIL. FAIL0 to FAIL3 keep the previous run's flags until t
 DONE. CYCLES is 12 bits wide. Macro ``n`` is macro ``n % 17`` of lane ``n / 17``, numbered
 in the lane as: 0 to 4 dsY bank 0 (bits 31:0 to 159:128 of the word), 5 to 9 dsY bank 1, 10 mode store, 11 to 14 above
 store macros 0 to 3 (word index mod 4), 15 edge store Cb, 16 edge store Cr.
+
+FAILSUM, added by the ECO of release 1.2, sums up FAIL0 to FAIL3, and you read it after DONE as you read them. COUNT
+is the number of fail flags set (0 to 102). FIRST is the number ``n`` of the lowest-numbered macro whose flag is set,
+or ``0x7F`` when no flag is set. The other bits read 0. Outside a run's shift phase, FAILSUM agrees with FAIL0 to
+FAIL3 as they read at the same time. During the shift phase it is counted as the flags arrive and can disagree with
+them. After a core reset, which clears the flags, FAILSUM reads ``0x007F_0000``.
 
 MBIST
 -----

@@ -3,8 +3,8 @@ holds the number of MBIST fail flags set and the lowest failing macro. The refer
 Apply with patch -p1 to a copy of rtl/, model/ and tb/ (make eco-source).
 
 diff -ruN a/model/chroma_stage_model_pkg.sv b/model/chroma_stage_model_pkg.sv
---- a/model/chroma_stage_model_pkg.sv	2026-12-25 09:56:49.000000000 +0000
-+++ b/model/chroma_stage_model_pkg.sv	2026-12-25 12:18:47.716867453 +0000
+--- a/model/chroma_stage_model_pkg.sv	2026-12-25 13:35:09.000000000 +0000
++++ b/model/chroma_stage_model_pkg.sv	2026-12-25 14:04:08.870249121 +0000
 @@ -16,8 +16,9 @@
    localparam logic [11:0] ADDR_FAIL2   = 12'h018;
    localparam logic [11:0] ADDR_FAIL3   = 12'h01C;
@@ -46,8 +46,8 @@ diff -ruN a/model/chroma_stage_model_pkg.sv b/model/chroma_stage_model_pkg.sv
            return 32'h0;
          end
 diff -ruN a/rtl/chroma_stage.sv b/rtl/chroma_stage.sv
---- a/rtl/chroma_stage.sv	2026-12-25 09:56:49.000000000 +0000
-+++ b/rtl/chroma_stage.sv	2026-12-25 12:15:28.578246690 +0000
+--- a/rtl/chroma_stage.sv	2026-12-25 13:35:09.000000000 +0000
++++ b/rtl/chroma_stage.sv	2026-12-25 14:04:08.870916273 +0000
 @@ -65,6 +65,8 @@
    logic                    mbist_start;
    logic                    mbist_busy;
@@ -76,8 +76,8 @@ diff -ruN a/rtl/chroma_stage.sv b/rtl/chroma_stage.sv
      .mbist_hold   (bist_hold[0]),
      .mbist_active (bist_active[0]),
 diff -ruN a/rtl/mbist_ctrl.sv b/rtl/mbist_ctrl.sv
---- a/rtl/mbist_ctrl.sv	2026-12-25 09:56:49.000000000 +0000
-+++ b/rtl/mbist_ctrl.sv	2026-12-25 12:15:26.121927092 +0000
+--- a/rtl/mbist_ctrl.sv	2026-12-25 13:35:09.000000000 +0000
++++ b/rtl/mbist_ctrl.sv	2026-12-25 14:04:08.871384571 +0000
 @@ -11,6 +11,8 @@
    output logic                    done,
    output logic                    fail,
@@ -114,8 +114,8 @@ diff -ruN a/rtl/mbist_ctrl.sv b/rtl/mbist_ctrl.sv
    always_ff @(posedge clk_core) begin
      if (core_reset) begin
 diff -ruN a/rtl/reg_file.sv b/rtl/reg_file.sv
---- a/rtl/reg_file.sv	2026-12-25 09:56:49.000000000 +0000
-+++ b/rtl/reg_file.sv	2026-12-25 12:15:26.122242203 +0000
+--- a/rtl/reg_file.sv	2026-12-25 13:35:09.000000000 +0000
++++ b/rtl/reg_file.sv	2026-12-25 14:04:08.871793699 +0000
 @@ -16,6 +16,8 @@
    input  logic                    mbist_done,
    input  logic                    mbist_fail,
@@ -145,9 +145,9 @@ diff -ruN a/rtl/reg_file.sv b/rtl/reg_file.sv
      endcase
    end
 diff -ruN a/tb/chroma_stage_tb.sv b/tb/chroma_stage_tb.sv
---- a/tb/chroma_stage_tb.sv	2026-12-25 09:56:49.000000000 +0000
-+++ b/tb/chroma_stage_tb.sv	2026-12-25 12:26:38.058502547 +0000
-@@ -876,9 +876,18 @@
+--- a/tb/chroma_stage_tb.sv	2026-12-25 13:35:09.000000000 +0000
++++ b/tb/chroma_stage_tb.sv	2026-12-25 14:04:08.872389516 +0000
+@@ -877,9 +877,18 @@
      reg_check(ADDR_FAIL1, value);
      reg_check(ADDR_FAIL2, value);
      reg_check(ADDR_FAIL3, value);
@@ -166,7 +166,7 @@ diff -ruN a/tb/chroma_stage_tb.sv b/tb/chroma_stage_tb.sv
    task automatic check_other_addresses();
      logic [31:0] value;
      logic [11:0] others [6];
-@@ -1074,6 +1083,7 @@
+@@ -1075,6 +1084,7 @@
        reg_check(ADDR_FAIL1, value);
        reg_check(ADDR_FAIL2, value);
        reg_check(ADDR_FAIL3, value);
@@ -174,14 +174,19 @@ diff -ruN a/tb/chroma_stage_tb.sv b/tb/chroma_stage_tb.sv
      end
  
      waited = 0;
-@@ -1355,6 +1365,35 @@
+@@ -1356,6 +1366,53 @@
      plant_fault(lane, position, fault, faulty);
    endfunction
  
-+  // Macro 101 alone, whose flag leaves lane 5 first, then a core reset, then macro 0 alone, whose flag arrives
-+  // last. The reset must bring FAILSUM back to no flag set after a faulty run.
-+  task automatic mbist_single_flags();
++  // FAILSUM over every macro, then over macros 24 to 101, so that COUNT passes 64 and each bit of COUNT and FIRST
++  // reads 1 in some run. Then macro 101 alone, whose flag leaves lane 5 first, a core reset, which must bring
++  // FAILSUM back to no flag set, and macro 0 alone, whose flag arrives last.
++  task automatic mbist_summary_runs();
 +    logic [MACROS-1:0] faulty;
++
++    // every macro, then macros 24 to 101
++    mbist_upper_macros(0);
++    mbist_upper_macros(24);
 +
 +    // macro 101 alone
 +    faulty = '0;
@@ -207,15 +212,28 @@ diff -ruN a/tb/chroma_stage_tb.sv b/tb/chroma_stage_tb.sv
 +    mbist_run(0, 1, faulty, 1);
 +  endtask
 +
++  // Stuck bits in every macro from the lowest one named up to macro 101
++  task automatic mbist_upper_macros(input int lowest);
++    logic [MACROS-1:0] faulty;
++    faulty = '0;
++    macro_fault_pkg::clear_all();
++    for (int flag = lowest; flag < MACROS; flag++) begin
++      plant_stuck(flag / 17, flag % 17, flag[0], faulty);
++    end
++    arm_faults();
++    $display("[%0d] %s: MBIST with macros %0d to 101 faulty", edge_count, test_name, lowest);
++    mbist_run(0, 1, faulty, 1);
++  endtask
++
    // Wait for the models to take the table, and see that each fault sits in exactly one macro
    task automatic arm_faults();
      string misplaced;
-@@ -1399,6 +1438,9 @@
-     mbist_run(0, 1, faulty, 1);
+@@ -1423,6 +1480,9 @@
      $display("%s: FAIL0 to FAIL3 compared with the planted flags 0x%026h", test_name, faulty);
+     reg_check(ADDR_SCRATCH, value);
  
-+    // one flag at each end of the ring
-+    mbist_single_flags();
++    // FAILSUM over many flags and over one at each end of the ring
++    mbist_summary_runs();
 +
      // clean again
      macro_fault_pkg::clear_all();
