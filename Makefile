@@ -963,8 +963,9 @@ LANE_ECO_VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(LANE_ECO)/chroma_lane_$
 
 eco-views: $(LANE_ECO_VIEW_LEF) $(LANE_ECO_VIEW_LIBS)
 
-# One session a corner, as for the frozen partition
-$(LANE_ECO_VIEW_LEF) $(LANE_ECO_VIEW_LIBS) &: $(LANE_ECO)/final.gds $(LANE_VIEW_SDC)
+# One session a corner, as for the frozen partition.  The abstract must equal
+# release 1.1's, since the top's pins and the own checks rest on it.
+$(LANE_ECO_VIEW_LEF) $(LANE_ECO_VIEW_LIBS) &: $(LANE_ECO)/final.gds $(LANE_VIEW_SDC) $(LANE_VIEW_LEF)
 	@echo "Views of the ECO'd chroma_lane"
 	@for corner in $(VIEW_CORNERS); do \
 	  case $$corner in SS) libs="$(call corner_libs,SS)";; TT) libs="$(call corner_libs,TT)";; FF) libs="$(call corner_libs,FF)";; esac; \
@@ -972,6 +973,8 @@ $(LANE_ECO_VIEW_LEF) $(LANE_ECO_VIEW_LIBS) &: $(LANE_ECO)/final.gds $(LANE_VIEW_
 	  VIEW_LIBRARY=chroma_lane_$$corner VIEW_LIB=$(LANE_ECO)/chroma_lane_$$corner.lib VIEW_LEF=$(LANE_ECO_VIEW_LEF) \
 	    $(PNR) flow/common/write_views.tcl > $(LANE_ECO)/views_$$corner.log 2>&1 || { tail -20 $(LANE_ECO)/views_$$corner.log; exit 1; }; \
 	done
+	@cmp -s <(grep -v '^#' $(LANE_VIEW_LEF)) <(grep -v '^#' $(LANE_ECO_VIEW_LEF)) \
+	  || { echo "FAIL: the ECO'd partition's abstract differs from release 1.1's"; exit 1; }
 
 # The top: the change of function, then spare cells, then the stock report
 # and stream steps with the ECO'd partition's views and layout
@@ -1037,13 +1040,14 @@ SIGNOFF_SPEFS    = $(call signoff_inputs,chroma_lane,chroma_stage)
 SIGNOFF_CHECKS   = check-layout-lane check-layout-stage check-vt-final stage-ir-spread check-ir-sum \
                    lane-scan-shift stage-scan-shift four-state stage-four-state flat-timing clock-report
 
-# The own checks on the ECO'd layouts of release 1.2
+# The own checks on the ECO'd layouts of release 1.2.  The partition's
+# abstract keeps release 1.1's, which the ECO'd one equals, because giving
+# LANE_VIEW_LEF another file here would hand it the recipe of release 1.1's.
 ECO_SIGNOFF_INPUTS = $(call signoff_inputs,chroma_lane_eco,chroma_stage_eco) \
                      SIGNOFF_LANE=chroma_lane_eco SIGNOFF_STAGE=chroma_stage_eco \
                      LANE_FINAL=$(LANE_ECO)/final.def STAGE_FINAL=$(STAGE_ECO)/final.def \
                      LANE_FINAL_NETLIST=$(LANE_ECO)/final.v STAGE_FINAL_NETLIST=$(STAGE_ECO)/final.v \
-                     LANE_SIM_NETLIST=$(LANE_ECO)/final.v STAGE_SIM_NETLIST=$(STAGE_ECO)/final.v \
-                     LANE_VIEW_LEF=$(LANE_ECO_VIEW_LEF)
+                     LANE_SIM_NETLIST=$(LANE_ECO)/final.v STAGE_SIM_NETLIST=$(STAGE_ECO)/final.v
 
 # The command on each level, one at a time for memory and because the top
 # reads the partition's report, then the own checks.  Every step runs; the

@@ -9,7 +9,10 @@ its partition, which holds lanes 0, 5, 1, 4, 2 and 3 from north to south. The po
 the interface document (Chroma staging block interface). These notes give what you need to place the block in the
 chip. Figures are taken from the layout of run stage-route-18 with the partition of lane-route-5, unless another run
 is named. Release 1.1 (run clean-signoff-4, commit 86fe6c4) has the same layout but for 61 of the top's port and hold
-buffers, which its setup ECO swaps to SLVT; its timing figures are named where they differ.
+buffers, which its setup ECO swaps to SLVT; its timing figures are named where they differ. Release 1.2 adds, by ECO
+on the layouts of release 1.1, the register FAILSUM with its 14 flops in the north strip and spare cells in both
+levels for metal-only fixes (plan, section ECOs of release 1.2; the spare map lists each spare). Its figures come from
+run stage-eco-1 where they are named.
 
 Clocks
 ------
@@ -19,24 +22,22 @@ The two clocks are asynchronous to each other. Each enters at one pin and is buf
 =============  =========  =====  =====  ===================  ==============================================
 clock          period     edge   layer  pin centre (um)      mean insertion delay at registers (SS, FF)
 =============  =========  =====  =====  ===================  ==============================================
-``clk_core``   841.75 ps  east   M4     (249.222, 389.388)   416.1 ps and 256.5 ps at the top's own
-                                                             registers, 413.9 to 437.6 ps and 253.4 to
-                                                             277.4 ps in the six partitions
-``clk_reg``    6.734 ns   north  M5     (117.036, 779.718)   75.3 ps and 45.2 ps
+``clk_core``   841.75 ps  east   M4     (249.222, 389.388)   427.7 ps and 264.9 ps at the top's own
+                                                             registers, 420.9 to 442.5 ps and 258.2 to
+                                                             279.8 ps in the six partitions
+``clk_reg``    6.734 ns   north  M5     (117.036, 779.718)   85.8 ps and 50.6 ps
 =============  =========  =====  =====  ===================  ==============================================
 
-The insertion delays come from the clock report of stage-route-17 on the sign-off parasitics (runs: Top clock tree,
-routing and sign-off, Clock report and drop of stage-route-17), where the sign-off command gave a mean of 314.5 ps at
-TT. Neither the clock report nor the sign-off command's clocks check was run again on stage-route-18, so the clock
-figures in this section are those of stage-route-17.
+The insertion delays come from the clock report (``make clock-report``, and the same session with ``clk_reg``) on the
+ECO'd layouts of release 1.2 and the sign-off command's parasitics of them, in run stage-eco-1 (runs: ECOs of release
+1.2), whose clock tree is release 1.1's with the 14 FAILSUM flops added.
 Port budgets count from the mean clock arrival at the block's registers, so your tree must deliver ``clk_core`` to
 the pin early by the insertion delay relative to the registers that exchange data with the block. Note that the
 insertion delay moves by about 160 ps between SS and FF, which your own tree must track or your budgets must cover.
 
-Inside the block the spread of the mean arrival at the top's own ``clk_core`` registers is 22.3 ps at SS (the
-sign-off command's clock skew, stage-route-17), and 15.9 ps inside each partition. The partitions' mean arrivals lie
-between 2.2 ps before and 21.5 ps after that of the top's own registers at SS. ``clk_reg`` reaches 86 flops in the
-north strip with a spread of 2.0 ps.
+Inside the block the spread of the arrival at the top's own 256 ``clk_core`` registers is 26.4 ps at SS in the clock
+report, and 15.9 ps inside each partition. The partitions' mean arrivals lie between 6.8 ps before and 14.8 ps after
+that of the top's own registers at SS. ``clk_reg`` reaches 86 flops in the north strip with a spread of 1.8 ps.
 
 In the ``shift`` mode both clock pins are driven at 100 MHz (10 ns) in phase, and no other clock exists.
 
@@ -131,7 +132,8 @@ To run MBIST:
 3. Poll STATUS until DONE is set, or wait for the pin ``mbist_done`` to rise. The pin ``mbist_fail`` follows FAIL.
 4. Read FAIL0 to FAIL3 only after DONE, because they keep the previous run's flags until the run's shift phase. Macro
    ``n`` is macro ``n % 17`` of lane ``n / 17``, numbered in the lane as the interface document gives it (Register
-   target).
+   target). From release 1.2, FAILSUM gives the number of flags set and the lowest failing macro in one read, also
+   after DONE.
 5. Restart the encoder at a picture, since the macro contents are lost and the lanes' functional state is cleared.
 
 A run with idle lanes takes 2,708 core cycles (``test=mbist`` of the testbench, in the sign-off command's bench
@@ -150,16 +152,19 @@ segment starts at the south end of the stack and runs up to the north strip, whe
 item                           value
 =============================  ======================================================================
 chains                         8
-flops per chain                10,234 to 10,242 (six partition segments of 1,699 or 1,700, and a top
-                               segment of 40 to 42)
+flops per chain                10,234 to 10,249 (six partition segments of 1,699 or 1,700, and a top
+                               segment of 40 to 42, or 55 in chain 2, which holds the FAILSUM flops
+                               from release 1.2)
 shift clock                    100 MHz on ``clk_core`` and ``clk_reg`` together
-longest load                   10,242 shift cycles (102.4 us)
+longest load                   10,249 shift cycles (102.5 us)
 lockup latches                 8 per chain, 64 in all: one at the end of each partition segment, and
                                two in the top segment, one where it passes from one clock tree to the
                                other and one at its end
 =============================  ======================================================================
 
-The lengths come from the scan stitch of the placements behind lane-route-5 and stage-route-18. The latch count is
+The lengths come from the scan stitch of the placements behind lane-route-5 and stage-route-18, with the 14 FAILSUM
+flops that the ECO of release 1.2 stitches into chain 2 (stage-eco-1, test map). The spare flops of release 1.2 are
+on no chain. The latch count is
 taken from the layouts of the same runs, with 8 latches in the partition and 16 at the top. In stage-route-18 every
 lockup latch of the top lies within 9 um of the flop or buffer that drives it (at most 8.4 um, as x plus y offset
 between cell origins). The lockup latches are transparent while the clock is low, so every segment end launches at the
@@ -218,5 +223,5 @@ What was not checked
   paths (``luma_hdr[25]`` and ``fetch_rsp_data[550]``), which the sign-off command met on the partition's views.
 * The project's clock report of stage-route-17 placed 15 flops of ``u_lane1`` 0.2 ps outside its 30 ps window. In
   release 1.1 (clean-signoff-4) every flop lies inside it, the partitions' means 5.3 ps before to 16.2 ps after the
-  top's own at SS.
+  top's own at SS, and so in stage-eco-1 (6.8 ps before to 14.8 ps after).
 * The kit has no antenna rules, so no antenna check was run.
