@@ -52,6 +52,8 @@ package macro_fault_pkg;
   // Called by a model with its own path after the table changes. A macro is named by the partition that holds it
   // (its owner, such as u_lane0) and its path inside that partition. The path inside must match in full, the owner
   // only at the end of its name, since the sign-off command's gate-level netlist of the top names u_lane0 u_u_lane0.
+  // The same netlist of the partition flattens the path inside to one name with that prefix, such as
+  // u_u_edge_store.u_cb.u_macro, which is taken too.
   function automatic bit arm(string path, output fault_t fault);
     foreach (planted[macro]) begin
       int dot;
@@ -71,7 +73,10 @@ package macro_fault_pkg;
       owner = macro.substr(0, dot - 1);
       inner = macro.substr(dot, macro.len() - 1);
       if (!ends_with(path, inner)) begin
-        continue;
+        inner = {".u_", macro.substr(dot + 1, macro.len() - 1)};
+        if (!ends_with(path, inner)) begin
+          continue;
+        end
       end
       outer = path.substr(0, path.len() - inner.len() - 1);
       if (ends_with(outer, owner) && (outer.len() == owner.len()
