@@ -145,9 +145,9 @@ diff -ruN a/rtl/reg_file.sv b/rtl/reg_file.sv
      endcase
    end
 diff -ruN a/tb/chroma_stage_tb.sv b/tb/chroma_stage_tb.sv
---- a/tb/chroma_stage_tb.sv	2026-12-25 13:35:09.000000000 +0000
-+++ b/tb/chroma_stage_tb.sv	2026-12-25 14:04:08.872389516 +0000
-@@ -877,9 +877,18 @@
+--- a/tb/chroma_stage_tb.sv	2026-12-25 14:16:32.265182176 +0000
++++ b/tb/chroma_stage_tb.sv	2026-12-25 14:16:32.280324612 +0000
+@@ -897,9 +897,18 @@
      reg_check(ADDR_FAIL1, value);
      reg_check(ADDR_FAIL2, value);
      reg_check(ADDR_FAIL3, value);
@@ -166,7 +166,7 @@ diff -ruN a/tb/chroma_stage_tb.sv b/tb/chroma_stage_tb.sv
    task automatic check_other_addresses();
      logic [31:0] value;
      logic [11:0] others [6];
-@@ -1075,6 +1084,7 @@
+@@ -1095,6 +1104,7 @@
        reg_check(ADDR_FAIL1, value);
        reg_check(ADDR_FAIL2, value);
        reg_check(ADDR_FAIL3, value);
@@ -174,7 +174,7 @@ diff -ruN a/tb/chroma_stage_tb.sv b/tb/chroma_stage_tb.sv
      end
  
      waited = 0;
-@@ -1356,6 +1366,53 @@
+@@ -1376,6 +1386,53 @@
      plant_fault(lane, position, fault, faulty);
    endfunction
  
@@ -228,7 +228,7 @@ diff -ruN a/tb/chroma_stage_tb.sv b/tb/chroma_stage_tb.sv
    // Wait for the models to take the table, and see that each fault sits in exactly one macro
    task automatic arm_faults();
      string misplaced;
-@@ -1423,6 +1480,9 @@
+@@ -1443,6 +1500,9 @@
      $display("%s: FAIL0 to FAIL3 compared with the planted flags 0x%026h", test_name, faulty);
      reg_check(ADDR_SCRATCH, value);
  

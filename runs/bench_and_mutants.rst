@@ -403,3 +403,109 @@ The gate-level check (``gatesim``) was not run on these changes at either level,
 runs of ``mbist_faults +edge_faults`` are untried. The five remaining survivors of the partition's draw are answered
 by reading the RTL, not by a proof. The partition plants faults in its register files only, until its
 configuration gives the two SRAM kinds the bench's models.
+
+Mutant 101: the last TOP index of the CCLM unit
+-----------------------------------------------
+
+Uncommitted changes on 0d03ff7, with rtl/ and model/ as release 1.1 has them. Mutant 101 of the top's draw, which the
+ECO configuration draws too, survived every run since clean-signoff-4:
+
+::
+
+  rtl/cclm_unit.sv:185: u_lane0.u_cclm_unit.first_top stuck at 1 as the condition of 'if (first_top) begin',
+  in the logic of u_lane0.u_cclm_unit.top_last
+
+The lane registers the request fields in every cycle, whether a request is accepted or not. With the mutant, the
+CCLM unit takes the last TOP index of a block from the fields of the cycle before each TOP segment instead of from
+TOP index 0. The bench sent the TOP segments of a block one after another with the same fields, so the ports never
+showed the difference.
+
+Bench cases
+~~~~~~~~~~~
+
+The Chroma staging block interface (CCLM parameters) states that a ``CORNER`` or ``LUMA`` between the segments does
+not break the order, and a ``LUMA`` names its dsY blocks by its own ``x``, ``y`` and ``W``. The reference model agrees,
+since a ``LUMA`` leaves its record of the block as it is, and so does the RTL. Two runs now exercise the case:
+
+* ``test=params`` sends, in every block 8 or more wide, a ``LUMA`` of the block's left half (``log2w`` one lower,
+  index 0, ``tr`` at most ``W/8``) right before the last ``TOP`` segment. The run fails unless some ``PARAMS`` after
+  such a ``LUMA`` is expected valid. It reached 102 of the 201 blocks, and the others are blocks whose ``PARAMS`` the
+  run sends one cycle early or with a ``LEFT`` segment missing. With the new requests left out, the run fails with
+  ``directed case not reached: valid PARAMS after a LUMA of another width before the last TOP``.
+* ``test=backpressure`` drove random ``op``, ``x``, ``y``, ``index`` and ``tag`` on an idle fetch port. It now also
+  drives random ``log2w``, ``log2h``, ``tr`` and ``bl``, which the mutant takes from an idle cycle between two
+  ``TOP`` segments of a throttled block.
+
+The mutant was built by hand in a copy of rtl/, with the ``top_last`` assignment moved into a block of its own under
+``if (1'b1)``, and both runs were run on it and on the unchanged RTL:
+
+=====================  ==============================  ==================================
+run                    unchanged RTL                   mutant 101
+=====================  ==============================  ==================================
+``params``             BENCH PASS                      BENCH FAIL, 102 errors
+``backpressure``       BENCH PASS                      BENCH FAIL, 145 errors
+=====================  ==============================  ==================================
+
+The first failing line of ``test=params`` is a block at the left picture edge whose ``PARAMS`` lost bit 159::
+
+  ERROR: [edge 634] lane 0 response mismatch (op 4: sets valid at left picture edge): accepted at edge 628, chroma
+         CTU 0 (ctu_x 0, top 1, rlast 0, availL 0, availT 1) op 4 x 0 y 8 8x4 index 0 tr 0 bl 0 tag 8
+         expected 800b5800792c0040000020000000b5800792c096
+         seen     0000000000000000000000000000000000000096
+
+The bench keeps its twelve runs. The new requests cost ``test=params`` 145 cycles, and ``test=backpressure`` none:
+
+====================  ===============================  ===============================
+run                   before                           after
+====================  ===============================  ===============================
+``params``            5,392 cycles, 6,020 responses    5,537 cycles, 6,221 responses
+``backpressure``      16,964 cycles, 25,397 responses  16,964 cycles, 25,397 responses
+====================  ===============================  ===============================
+
+The ECO patch
+~~~~~~~~~~~~~
+
+The testbench hunks of eco/failsum.patch moved down by 20 lines. The patch still applied without fuzz, with
+offsets, and was made again so that it applies exactly. Its first lines and its model and RTL parts are unchanged,
+and tests/faults/failsum_first_highest.patch still applies to it (``patch -p1 --dry-run`` in a scratch copy).
+
+Results
+~~~~~~~
+
+Each configuration ran ``--only design,bench -j 4`` on the final files. The ECO configuration ran in a scratch copy
+of 0d03ff7 with the new testbench and patch, after ``make eco-source`` there:
+
+=============================  ==================  ===================  ==========================
+configuration                  design              bench                runs together
+=============================  ==================  ===================  ==========================
+signoff/chroma_stage.toml      14 of 14 items      16 of 16 items       47 s
+signoff/chroma_stage_eco.toml  14 of 14 items      16 of 16 items       51 s
+signoff/chroma_lane.toml       14 of 14 items      15 of 15 items       44 s
+=============================  ==================  ===================  ==========================
+
+The partition's bench runs the same ``params`` and ``backpressure`` and also passes. ``--only mutants -j 4`` on
+signoff/chroma_stage.toml took 13 minutes and drew the same 50 mutants:
+
+::
+
+  PASS  mutants      2 of 2 items passed, 798 s
+  90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+  100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+  101,control,caught,"test=params,seed=9","rtl/cclm_unit.sv:185: u_lane0.u_cclm_unit.first_top stuck at 1 ..."
+
+=============  ======================  ======================  =====================  ======================
+level          all, before             all, now                control, before        control, now
+=============  ======================  ======================  =====================  ======================
+chroma_stage   27 of 30 (90%)          27 of 30 (90%)          19 of 20 (95%)         20 of 20 (100%)
+=============  ======================  ======================  =====================  ======================
+
+Mutant 101 failed ``test=params`` at the same line as the hand mutant (edge 634). Survivors 9, 11 and 15 remain as
+the earlier records describe them.
+
+Not checked
+~~~~~~~~~~~
+
+The mutant draws of the ECO configuration and of the partition, the coverage check, the gate-level check and the
+four-state simulator were not run on these changes. The ECO configuration draws the same mutants and runs the same
+``test=params``, so it should also catch mutant 101, but that was not run. The runs in the working tree also had
+an uncommitted change of the macro models' fault table, made beside this one, which the scratch copy lacked.

@@ -44,6 +44,7 @@ package chroma_stage_stim_pkg;
   localparam int KNOB_EXTRA_OPS       = 64;
   localparam int KNOB_EARLY_BEAT      = 128;
   localparam int KNOB_HALF_BOTTOM     = 256;
+  localparam int KNOB_FOREIGN_LUMA    = 512;
 
   // xorshift generator, the same stream in every simulator
   class prng;
@@ -1101,6 +1102,14 @@ package chroma_stage_stim_pkg;
           end else if (avail_left) begin
             dep = max2(dep, column_dep(block.y));
           end
+        end
+
+        // Send a LUMA of the block's left half right before the last TOP segment. The lane registers the
+        // request fields in every cycle, so the last TOP index must be the one that index 0 set.
+        if ((job.knobs & KNOB_FOREIGN_LUMA) != 0 && w >= 8 && s == w / 2 - 1) begin
+          item = new_fetch(job_index, block, OP_LUMA, 0, (tr < w / 8) ? tr : w / 8, bl);
+          item.log2w = $clog2(w) - 1;
+          item.mark = KNOB_FOREIGN_LUMA;
         end
         item = new_fetch(job_index, block, OP_TOP, s, tr, bl);
         item.wb_dep = dep;

@@ -166,6 +166,8 @@ module chroma_stage_tb;
   int          params_exact_hits;
   int          params_early_hits;
   int          params_missing_hits;
+  int          foreign_luma_hits;
+  bit          foreign_luma_open [N];
   int          progress_step;
   int          mismatch_kinds [string];
   bit          dm_checked [1024];
@@ -548,6 +550,7 @@ module chroma_stage_tb;
         fetch_open[lane] = 1;
         last_transfer_edge = next_edge;
         check_params_gap(lane, engine.fetch_offer, next_edge);
+        count_foreign_luma(lane, engine.fetch_offer, item);
         // a next-cycle fetch reads its own block's bottom row on purpose
         if (engine.fetch_offer.mark != KNOB_NEXT_CYCLE) begin
           check_truth(lane, engine.fetch_offer, item);
@@ -665,6 +668,19 @@ module chroma_stage_tb;
     end
   endfunction
 
+  // PARAMS expected valid after a LUMA of another width among the block's TOP segments
+  function void count_foreign_luma(int lane, fetch_item item, fetch_expect response);
+    if (item.op == OP_TOP && item.index == 0) begin
+      foreign_luma_open[lane] = 0;
+    end
+    if (item.mark == KNOB_FOREIGN_LUMA) begin
+      foreign_luma_open[lane] = 1;
+    end
+    if (item.op == OP_PARAMS && foreign_luma_open[lane] && response.data[159]) begin
+      foreign_luma_hits++;
+    end
+  endfunction
+
   // ---------------------------------------------------------------------------------------------------------
   // pins
 
@@ -707,6 +723,10 @@ module chroma_stage_tb;
         fetch_req_y[6 * lane +: 6] = 6'(bench_rng.next());
         fetch_req_index[6 * lane +: 6] = 6'(bench_rng.next());
         fetch_req_tag[4 * lane +: 4] = 4'(bench_rng.next());
+        fetch_req_log2w[3 * lane +: 3] = 3'(bench_rng.next());
+        fetch_req_log2h[3 * lane +: 3] = 3'(bench_rng.next());
+        fetch_req_tr[4 * lane +: 4] = 4'(bench_rng.next());
+        fetch_req_bl[5 * lane +: 5] = 5'(bench_rng.next());
       end
     end
   endfunction
@@ -1965,17 +1985,20 @@ module chroma_stage_tb;
     end
   endtask
 
+  // Blocks 8 or more wide also take a LUMA of their left half right before the last TOP segment
   task automatic test_params();
     wait_out_of_reset();
     settle_register_side();
-    $display("[%0d] %s: PARAMS gaps and operations 5 to 7", edge_count, test_name);
+    $display("[%0d] %s: PARAMS gaps, a LUMA of another width among the TOP segments, operations 5 to 7",
+             edge_count, test_name);
     new_picture(30, 17, 1, 0, 1, LUMA_BY_CTU, CHROMA_SMALL,
-                KNOB_PARAMS_EARLY | KNOB_PARAMS_EXACT | KNOB_PARAMS_MISSING | KNOB_EXTRA_OPS, 2);
+                KNOB_PARAMS_EARLY | KNOB_PARAMS_EXACT | KNOB_PARAMS_MISSING | KNOB_EXTRA_OPS | KNOB_FOREIGN_LUMA, 2);
     start_traffic();
     wait_idle(60000);
     require_hits("PARAMS at the minimum gap", params_exact_hits);
     require_hits("PARAMS one cycle early", params_early_hits);
     require_hits("PARAMS with a LEFT segment missing", params_missing_hits);
+    require_hits("valid PARAMS after a LUMA of another width before the last TOP", foreign_luma_hits);
   endtask
 
   // Each CTU starts right after the lane above ended the CTU above and to the right
@@ -2081,6 +2104,7 @@ module chroma_stage_tb;
     truth_checks = 0;
     params_early_hits = 0;
     params_missing_hits = 0;
+    foreign_luma_hits = 0;
     progress_step = 5000;
     for (int lane = 0; lane < N; lane++) begin
       expected[lane] = new();
@@ -2100,6 +2124,7 @@ module chroma_stage_tb;
       wb_may_stall[lane] = 0;
       wb_rule_on[lane] = 0;
       luma_in_ctu[lane] = 0;
+      foreign_luma_open[lane] = 0;
     end
 
     // pins before the first edge
