@@ -205,7 +205,10 @@ driven by a ``BUFx4_ASAP7_75t_L`` and every output to load 4 fF. In the sign-off
 clean-signoff-4) the worst setup path at SS in the ``func`` and ``mbist`` modes runs from the pin ``luma_hdr[96]`` into
 ``u_lane5``, at +13.3 ps. The worst output path has +54.3 ps of setup at SS there (``fetch_rsp_data[550]`` from
 ``u_lane3``), on the partition's timing view; flat timing across both levels reads it at +4.7 ps, the block's tightest
-path. The block's worst hold path, +7.6 ps at FF, runs from the pin ``reg_addr[7]`` into ``u_reg_target``.
+path. The block's worst hold path, +7.6 ps at FF, runs from the pin ``reg_addr[7]`` into ``u_reg_target``. On the ECO'd
+layouts of release 1.2 (stage-eco-1) the command reads the worst setup path from ``luma_hdr[94]`` into ``u_lane5`` at
++10.2 ps and the worst hold at +6.9 ps, and flat timing reads +8.4 ps of setup on ``luma_hdr[96]`` into ``u_lane5``,
++13.1 ps on ``fetch_rsp_data[230]``, and +6.9 ps of hold at FF.
 
 What was not checked
 --------------------

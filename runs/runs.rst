@@ -72,6 +72,13 @@ clean-signoff-4             86fe6c4    ``make signoff``,    +13.3     0         
                                        SIGNOFF PASS at                                                               timing met, every
                                        both levels                                                                   own check passed
                                                                                                                      (Clean-checkout sign-off)
+lane-eco-1                  5550cc6    spare ECO on the     +20.8     0          +8.0 (FF)    none            0      700 cells added,
+                                       release 1.1 lane,                                                             none moved (ECOs of
+                                       sign-off in parts                                                             release 1.2)
+stage-eco-1                 5550cc6    function and spare   +10.2     0          +6.9 (FF)    none            0      711 cells added,
+                                       ECO on the release                                                            none moved; flat
+                                       1.1 top, sign-off                                                             setup +8.4 ps, hold
+                                       in parts                                                                      +6.9 ps
 ==========================  =========  ===================  ========  =========  ===========  ==============  =====  ====================
 
 Run lane-synth-ds4 synthesized a copy of the frozen RTL with ``DS_WIDTH`` set to 4, only to size that setting. It

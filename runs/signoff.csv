@@ -16,6 +16,23 @@ chroma_lane,setup_slack_ns,0.020855
 chroma_lane,synth_cells,38603
 chroma_lane,timed_endpoints,86021
 chroma_lane,wire_length_um,405182
+chroma_lane_eco,bench_ctu_luma_cycles,512
+chroma_lane_eco,bench_cycles,13287
+chroma_lane_eco,bench_fetch_cycles_per_response,1
+chroma_lane_eco,bench_fetch_latency_cycles,6
+chroma_lane_eco,bench_mbist_cycles,2708
+chroma_lane_eco,cell_area_um2,9155.31
+chroma_lane_eco,core_area_um2,27411.3
+chroma_lane_eco,die_area_um2,28175.6
+chroma_lane_eco,excepted_endpoints,0
+chroma_lane_eco,exceptions,4
+chroma_lane_eco,hold_slack_ns,0.00796
+chroma_lane_eco,period_ns,0.84175
+chroma_lane_eco,power_mw,115.93
+chroma_lane_eco,setup_slack_ns,0.020844
+chroma_lane_eco,synth_cells,38603
+chroma_lane_eco,timed_endpoints,86021
+chroma_lane_eco,wire_length_um,406117
 chroma_stage,bench_ctu_luma_cycles,512
 chroma_stage,bench_cycles,13287
 chroma_stage,bench_fetch_cycles_per_response,1
@@ -34,3 +51,21 @@ chroma_stage,setup_slack_ns,0.013279
 chroma_stage,synth_cells,1282
 chroma_stage,timed_endpoints,14939
 chroma_stage,wire_length_um,149061
+chroma_stage_eco,bench_ctu_luma_cycles,512
+chroma_stage_eco,bench_cycles,13351
+chroma_stage_eco,bench_fetch_cycles_per_response,1
+chroma_stage_eco,bench_fetch_latency_cycles,6
+chroma_stage_eco,bench_mbist_cycles,2708
+chroma_stage_eco,cell_area_um2,977.429
+chroma_stage_eco,core_area_um2,193256
+chroma_stage_eco,die_area_um2,194366
+chroma_stage_eco,excepted_endpoints,698
+chroma_stage_eco,exceptions,15
+chroma_stage_eco,hold_slack_ns,0.006881
+chroma_stage_eco,max_delays_ns,7.57575
+chroma_stage_eco,period_ns,0.84175
+chroma_stage_eco,power_mw,698.086
+chroma_stage_eco,setup_slack_ns,0.010165
+chroma_stage_eco,synth_cells,1360
+chroma_stage_eco,timed_endpoints,15023
+chroma_stage_eco,wire_length_um,151326
