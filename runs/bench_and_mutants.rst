@@ -509,3 +509,9 @@ The mutant draws of the ECO configuration and of the partition, the coverage che
 four-state simulator were not run on these changes. The ECO configuration draws the same mutants and runs the same
 ``test=params``, so it should also catch mutant 101, but that was not run. The runs in the working tree also had
 an uncommitted change of the macro models' fault table, made beside this one, which the scratch copy lacked.
+
+The ECO configurations' runs on commit 6bf993c (ECOs of release 1.2, in the run records) then ran what this section
+left out. The top's ECO configuration caught mutant 101 in its draw, 27 of 30 and 20 of 20, with coverage at 99.9%
+and 99.4% and its gate-level check passing 24 of 24. The partition's ECO configuration, whose bench and draw are the
+partition's, caught 26 of 30 and 19 of 20, with coverage at 99.9% and 99.5%, and passed its gate-level check 24 of 24
+and the four-state simulation. The release 1.1 configurations themselves were not run again.

@@ -181,7 +181,9 @@ folder.
 Not checked
 -----------
 
-The gate-level check, and the fault ``crossing_false_path``, which needs the ECO's layout, were not run. The patch
+In the runs above, the gate-level check, and the fault ``crossing_false_path``, which needs the ECO's layout, were not
+run. The sign-off of the ECO configuration on its layout ran both later, on commit 6bf993c: the gate-level check
+passed 24 of 24 items and the fault check 10 of 10 (ECOs of release 1.2, in the run records). The patch
 was written against tb/ as feec6d8 has it, and was then made again on the shortened testbench of 901bf8c, so that it
 applies without fuzz, with the new runs called after the coupling-fault run and before the last clean run. On
 uncommitted changes on 901bf8c the design and bench checks passed again (16 of 16 items, ``test=mbist_faults`` in
