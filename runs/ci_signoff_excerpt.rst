@@ -21,6 +21,19 @@ with its records) with a new, empty home folder passed all eleven steps in 1,145
 top's function checks 1,145 s, the lane's 729 s, and the layout steps 1,019 s (placement 130 s, equivalence 35 s,
 the two levels' early sign-off 564 s and 244 s).
 
+With the step that runs lock, design and bench on the top's ECO configuration of release 1.2, a clean clone of commit
+867d07e with a new, empty home folder passed all twelve steps in 776 s of wall time (13 minutes), while nothing else
+ran on the machine: the top's function checks 776 s (mutants 773 s), the lane's 555 s followed by the ECO step's
+140 s, and the layout steps 729 s. The shorter bench of this release took the top's mutants from 1,121 s to 773 s.
+
+::
+
+  top ECO function (make eco-source, then --only lock,design,bench)
+  PASS  lock         1 of 1 items passed, 0 s
+  PASS  design       14 of 14 items passed, 9 s
+  PASS  bench        16 of 16 items passed, 137 s
+          note: the runs took 51 s in all; over 40 s makes gatesim and mutants slow
+
 These are the sign-off command's lines from the run on 9385d3f. Every verdict is PARTIAL, because CI runs only some checks.
 
 ::
