@@ -1,6 +1,44 @@
 Sign-off excerpts
 =================
 
+Release 1.2 ECO configurations, stage-eco-1
+--------------------------------------------
+
+Lines copied from the sign-off command's output of the stage runs of the ECO configurations on a copy of the
+release 1.1 layouts with the ECOs of commit 5550cc6, judged on commit 6bf993c (runs/eco.rst); long lines are cut.
+These are not a clean-checkout run.
+
+Partition, ``signoff run signoff/chroma_lane_eco.toml --record``:
+
+::
+
+  PASS  frozen       7 of 7 items passed, 277 s
+          note: logic: frozen.except allows 50 changes
+          note: clock_tree: frozen.except allows 50 changes
+  PASS  gatesim      24 of 24 items passed, 3685 s
+  PASS  mutants      2 of 2 items passed, 3876 s
+  PASS  rtl          7 of 7 items passed, 3882 s
+  PASS  goals        9 of 9 items passed, 0 s
+  figures: ... power_mw=115.93 period_ns=0.84175 setup_slack_ns=0.020844 hold_slack_ns=0.00796 timed_endpoints=86021
+  SIGNOFF PASS chroma_lane_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Top, ``signoff run signoff/chroma_stage_eco.toml --record`` in three runs (``--only`` layout and timing, function,
+power and levels):
+
+::
+
+  PASS  frozen       6 of 6 items passed, 68 s
+          note: clock_tree: frozen.except allows 22 changes
+  PASS  slack        54 of 54 items passed, 102 s
+  PASS  drc          3 of 3 items passed, 5233 s
+  figures: synth_cells=1360 ... setup_slack_ns=0.010165 hold_slack_ns=0.006881 timed_endpoints=15023
+  PASS  gatesim      24 of 24 items passed, 570 s
+  PASS  mutants      2 of 2 items passed, 1037 s
+  PASS  faults       10 of 10 items passed, 2365 s
+  PASS  power        4 of 4 items passed, 137 s
+  PASS  ir           2 of 2 items passed, 377 s
+  PASS  levels       1 of 1 items passed, 0 s
+
 Release 1.1, clean-signoff-4
 ----------------------------
 
