@@ -172,13 +172,14 @@ way for faults at limits, errors and mode changes. Its four faults were fixed be
      - high
      - the top's ECO configuration has a design file of its own (``designs/chroma_stage_eco.json``) that names the
        patched copy of the RTL, the model and the bench, which ``make eco-source`` writes before the command runs
-     - ``rtl`` and ``bench`` pass on the ECO configuration; the patched bench, run once on the unpatched RTL, fails
-       (ECO bench record)
+     - ``rtl`` and ``bench`` pass on the ECO configuration, in the release run clean-signoff-5 too; the patched
+       bench, run once on the unpatched RTL, fails (ECO bench record)
    * - E2
      - Sweeping the gates that the change leaves dead removes start cells, so [frozen] placement fails.
      - medium
      - the 17 start gates left without a load stay in place and are listed in the ECO's report; nothing is removed
-     - [frozen] placement passes with 0 changes, and ``cells_removed`` is 0 (ECO run record)
+     - [frozen] placement passes with 0 changes, and ``cells_removed`` is 0 (ECO run record), in the release run
+       clean-signoff-5 as well, with each ``except`` entry's reason in the ECO configurations
    * - E3
      - New functional or spare flops outside the chains break full scan, or the scan-shift check's rule that every
        scan flop is on one chain.
@@ -186,6 +187,7 @@ way for faults at limits, errors and mode changes. Its four faults were fixed be
      - the 14 FAILSUM flops are scan flops stitched into a top chain in placement order; the spare flops are plain
        flops with clock and data tied, which are not scan flops
      - the scan-shift checks of both levels pass on the ECO'd netlists, with the top chains at 10,234 to 10,249 flops
+       (stage-eco-1 and the release run clean-signoff-5)
    * - E4
      - About 84 spares at the top cannot come within 20 um of cells in strips 760 um long.
      - medium

@@ -12,7 +12,8 @@ is named. Release 1.1 (run clean-signoff-4, commit 86fe6c4) has the same layout 
 buffers, which its setup ECO swaps to SLVT; its timing figures are named where they differ. Release 1.2 adds, by ECO
 on the layouts of release 1.1, the register FAILSUM with its 14 flops in the north strip and spare cells in both
 levels for metal-only fixes (plan, section ECOs of release 1.2; the spare map lists each spare). Its figures come from
-run stage-eco-1 where they are named.
+its release run clean-signoff-5 (commit 17b6513, tag v1.2) where they are named; its ECO'd layouts equal those of the
+stage run stage-eco-1.
 
 Clocks
 ------
@@ -28,9 +29,11 @@ clock          period     edge   layer  pin centre (um)      mean insertion dela
 ``clk_reg``    6.734 ns   north  M5     (117.036, 779.718)   85.8 ps and 50.6 ps
 =============  =========  =====  =====  ===================  ==============================================
 
-The insertion delays come from the clock report (``make clock-report``, and the same session with ``clk_reg``) on the
-ECO'd layouts of release 1.2 and the sign-off command's parasitics of them, in run stage-eco-1 (runs: ECOs of release
-1.2), whose clock tree is release 1.1's with the 14 FAILSUM flops added.
+The insertion delays come from the clock report (``make clock-report``) on the ECO'd layouts of release 1.2 and the
+sign-off command's parasitics of them, in the release run clean-signoff-5 (runs: Clean-checkout sign-off), whose
+clock tree is release 1.1's with the 14 FAILSUM flops added. The ``clk_reg`` figures come from the same report run
+with ``clk_reg`` on the layouts of stage-eco-1, which equal the release run's; in the release run the command's mean
+``clk_reg`` arrival is 86.1 ps at SS and 50.5 ps at FF.
 Port budgets count from the mean clock arrival at the block's registers, so your tree must deliver ``clk_core`` to
 the pin early by the insertion delay relative to the registers that exchange data with the block. Note that the
 insertion delay moves by about 160 ps between SS and FF, which your own tree must track or your budgets must cover.
@@ -206,7 +209,7 @@ clean-signoff-4) the worst setup path at SS in the ``func`` and ``mbist`` modes 
 ``u_lane5``, at +13.3 ps. The worst output path has +54.3 ps of setup at SS there (``fetch_rsp_data[550]`` from
 ``u_lane3``), on the partition's timing view; flat timing across both levels reads it at +4.7 ps, the block's tightest
 path. The block's worst hold path, +7.6 ps at FF, runs from the pin ``reg_addr[7]`` into ``u_reg_target``. On the ECO'd
-layouts of release 1.2 (stage-eco-1) the command reads the worst setup path from ``luma_hdr[94]`` into ``u_lane5`` at
+layouts of release 1.2 (release run clean-signoff-5, as in stage-eco-1) the command reads the worst setup path from ``luma_hdr[94]`` into ``u_lane5`` at
 +10.2 ps and the worst hold at +6.9 ps, and flat timing reads +8.4 ps of setup on ``luma_hdr[96]`` into ``u_lane5``,
 +13.1 ps on ``fetch_rsp_data[230]``, and +6.9 ps of hold at FF.
 

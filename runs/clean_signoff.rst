@@ -1,10 +1,12 @@
 Clean-checkout sign-off
 =======================
 
-``make signoff`` was run twice from a fresh clone, each time with ``build/`` a link to an empty folder, at
-``THREADS=6``. It builds both levels from the RTL to GDS, runs the sign-off command on the partition and then on the
-top, and then the project's own checks, and writes its table to ``build/signoff/summary.txt``. The clone had no lock
-folder beside it, so the command's lock check reads not applicable there; CI runs it on every commit.
+``make signoff`` was run from a fresh clone each time, with ``build/`` a link to an empty folder, at ``THREADS=6``.
+Up to release 1.1 it builds both levels from the RTL to GDS, runs the sign-off command on the partition and then on
+the top, and then the project's own checks, and writes its table to ``build/signoff/summary.txt``. From release 1.2
+it also applies the ECOs to the rebuilt layouts and runs the command on the ECO configurations, and the own checks on
+the ECO'd layouts (clean-signoff-5). The clones of clean-signoff-1 to 4 had no lock folder beside them, so the
+command's lock check reads not applicable there; clean-signoff-5 had one, and CI runs it on every commit.
 
 clean-signoff-1 (commit bc12a63)
 --------------------------------
@@ -239,3 +241,103 @@ there; the top's reads -0.8 ps of setup and +7.6 ps of hold. The check names no 
 the top-alone session of ``make setup-classes`` gives for the output path to ``fetch_rsp_data[550]`` (explained under
 clean-signoff-3), which the command reads at +54.3 ps and flat timing at +4.7 ps. The
 SRAM views are typical only, so every timing view that rests on them is an estimate, as the manifest says.
+
+clean-signoff-5 (commit 17b6513, release 1.2)
+---------------------------------------------
+
+The run started at 16:51 on 2026-12-25 from a fresh clone of commit 17b6513, with ``build/`` a link to an empty
+folder and the lock folder beside the clone, as ``make signoff THREADS=6 SIGNOFF_THREADS=6``, alone on the machine.
+It rebuilt both bases of release 1.1 and applied both ECOs in 7 minutes (the partition's spare ECO at 16:54, the top's
+function and spare ECO at 16:58). The command's run on ``chroma_lane_eco`` took 73 minutes, on ``chroma_stage_eco``
+110 minutes, and the own checks 5; the whole run took 3 hours 14 minutes (3:13:53). ``make signoff`` ended with exit
+0. The largest single process took 8.8 GB of memory, and the machine's used memory, sampled every 60 s, peaked at
+16.4 GB. The checkout stayed clean: the command compared its figures with runs/signoff.csv and wrote nothing there.
+
+Both rebuilt base DEFs have the content hashes of clean-signoff-4 (SHA-256 152ef989e07a... for the top and
+a8530af84354... for the partition, of ``6_final.def`` of flow variant ``base``), so ``make`` rebuilds the layouts of
+release 1.1 unchanged and the ECOs start from them. The ECO'd DEFs equal those of lane-eco-1 and stage-eco-1
+(5acc9e303472... and 6732007543fa...), the stage runs of runs/eco.rst.
+
+The summary table:
+
+::
+
+  chroma_lane_eco: SIGNOFF PASS (exit 0)
+  chroma_stage_eco: SIGNOFF PASS (exit 0)
+  check-layout-lane: pass
+  check-layout-stage: pass
+  check-vt-final: pass
+  stage-ir-spread: pass
+  check-ir-sum: pass
+  lane-scan-shift: pass
+  stage-scan-shift: pass
+  four-state: pass
+  stage-four-state: pass
+  flat-timing: pass
+  clock-report: pass
+
+``chroma_lane_eco`` gives SIGNOFF PASS with 30 checks passed (not applicable: antenna, rebuilt, levels, faults), and
+``chroma_stage_eco`` SIGNOFF PASS with 32 (not applicable: antenna, rebuilt). ``lock`` and ``record`` pass at both
+levels, ``record`` with 19 and 20 figures equal to the committed rows. The [frozen] lines:
+
+::
+
+  chroma_lane_eco   PASS  frozen  7 of 7 items passed
+                    logic, placement, pins, pin_order, outline, clock_tree: 0 changes each; listed: 0 names that match no change
+                    note: logic: frozen.except allows 50 changes
+                    note: clock_tree: frozen.except allows 50 changes
+                    cells_added 700 (at most 700), cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 176 (at most 200)
+  chroma_stage_eco  PASS  frozen  6 of 6 items passed
+                    placement, pins, pin_order, outline, clock_tree: 0 changes each; listed: 0 names that match no change
+                    note: clock_tree: frozen.except allows 22 changes
+                    cells_added 711 (at most 711), cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 448 (at most 480)
+
+The figures equal those of the stage runs (runs/eco.rst). The partition: setup +20.8 ps at SS, hold +8.0 ps at FF,
+drop 0.57% on VDD and 0.66% on VSS, 115.9 mW, 55,549 placed cells at 60.0% utilization, coverage 99.9% of lines and
+99.5% of branches, mutants 87% and 95% (control), gatesim 24 of 24. The top: setup +10.2 ps at SS, hold +6.9 ps at
+FF, drop 1.68% on VDD and 1.55% on VSS, 698.1 mW with the six partitions, coverage 99.9% and 99.4%, mutants 90% and
+100%, gatesim 24 of 24 (with ``test=mbist_faults``, whose FAILSUM checks include the macro-0 and macro-101 cases),
+planted faults 10 of 10, and ``rtl`` and ``equiv`` against the patched copy of the RTL. Its bench runs took 49 s and
+the partition's 55 s, against the command's guidance of 40 s (signoff/pending, ``bench_time``).
+
+Flat timing across both levels, on the command's netlists and parasitics of the ECO'd layouts:
+
+::
+
+  mode   corner parasitics clocks      setup WNS    setup TNS   hold WNS     hold TNS violations  result
+  func   SS     extracted  propagated        8.4          0.0       16.4          0.0          0  PASS
+  mbist  SS     extracted  propagated        8.4          0.0       16.4          0.0          0  PASS
+  shift  SS     extracted  propagated     1153.1          0.0       16.4          0.0          0  PASS
+  func   FF     extracted  propagated          -            -        6.9          0.0          0  PASS
+  mbist  FF     extracted  propagated          -            -        6.9          0.0          0  PASS
+  shift  FF     extracted  propagated          -            -        6.9          0.0          0  PASS
+
+``make setup-classes`` with the ECO'd inputs (``$(make -s print-ECO_SIGNOFF_INPUTS)``), run after ``make signoff`` in
+the same checkout, gives flat: flop to flop +29.3 ps (inside ``u_lane4``'s ``u_cclm_unit``), input to flop +8.4 ps
+(``luma_hdr[96]`` into ``u_lane5``), flop to output +13.1 ps (``u_lane1`` to ``fetch_rsp_data[230]``) and into a
+latch +169.5 ps; the top alone on the partition's slow view reads +161.7, +11.9, +0.6 and +245.8 ps. The output
+path to ``fetch_rsp_data[550]``, the tightest flat path of release 1.1 (+4.7 ps), is no longer the worst flat output
+path, as in stage-eco-1: the partition's ECO rerouted 26 nets beside its tie nets, and the command extracted the
+ECO'd layouts anew (runs/eco.rst). Why that path gained more than 8 ps was not traced.
+
+The clock report passes at both corners: the top's own 256 ``clk_core`` flops at a mean of 427.7 ps at SS (264.9 ps
+at FF) with a spread of 26.4 ps, the partitions' means 6.8 ps before to 14.8 ps after them at SS, and every flop
+inside its 30 ps window. The own solver reads the top's drop at 1.13% on VDD and 1.01% on VSS; the sums over both
+levels are 1.70% and 1.67% (2.25% and 2.21% with the command's top figure). The SLVT share is 2.9% of the 342,415
+cells of both levels (9,888), 342 of them among the top's own 9,121 cells (3.7%). The scan shift runs pass: the
+partition's 8 chains of 1,699 to 1,700 flops, and the top's 8 chains of 10,234 to 10,249 with its six partitions and
+the 14 FAILSUM flops in chain 2.
+
+Hand-off of release 1.2
+-----------------------
+
+The tag v1.2 was set on commit 17b6513 after the run, and fetched into its checkout. ``make handoff
+HANDOFF_RUN=clean-signoff-5`` there, after ``make signoff`` and ``make setup-classes``, wrote the 28 files of both
+levels and the manifest into build/handoff in about 2 minutes, from the ECO'd layouts and the ECO configurations'
+sign-off outputs. The manifest names the commit as v1.2 and the run as clean-signoff-5, and its DEF checksums are
+those above. Its constraint check reads each of the six SDCs back against the hand-off netlist, Liberty and SPEF
+without an error: the partition's functional SDC reads +22.6 ps of setup and +7.9 ps of hold, and the top's +0.6 ps
+and +6.9 ps, the top-alone reading of the output path to ``fetch_rsp_data[550]`` (explained under clean-signoff-3),
+which flat timing reads at no less than the worst flat output path's +13.1 ps. The partition's timing views
+were written one corner a session. The SRAM views are typical only, so every timing view that rests on them is an
+estimate, as the manifest says.

@@ -10,8 +10,10 @@ partition). They ran on the scripts of commit 5550cc6, at four threads.
 Base rebuild
 ------------
 
-A rebuild of the bases from a clean checkout was not part of these runs. The release run will make it, and the
-[frozen] start of each ECO configuration is the base DEF that ``make`` rebuilds there.
+A rebuild of the bases from a clean checkout was not part of these runs. The release run clean-signoff-5 (commit
+17b6513, runs/clean_signoff.rst) made it: both rebuilt base DEFs have clean-signoff-4's content hashes, the ECO'd
+DEFs equal those of lane-eco-1 and stage-eco-1, and both ECO configurations give SIGNOFF PASS in one run each, with
+the figures below.
 
 lane-eco-1: spare cells in the partition
 ----------------------------------------
@@ -166,7 +168,7 @@ Own checks
 ----------
 
 Every own check that ``make signoff`` runs after the command passed on the ECO'd layouts and the command's outputs
-of these runs (build/signoff/summary.txt of the release run lists the same eleven):
+of these runs (build/signoff/summary.txt of the release run clean-signoff-5 lists the same eleven, all passed):
 
 ================================  ======  =====================================================================
 check                             result  figures
@@ -201,5 +203,7 @@ release hand-off comes from the release run.
 Not run
 -------
 
-``make signoff`` from a clean checkout was not run for release 1.2, so the base rebuild, the ECOs on the rebuilt
-bases and the command's verdict on the top's configuration in one run are not yet seen. That run is the release run.
+These stage runs did not rebuild the bases, and judged the top's configuration in three runs. The release run
+clean-signoff-5 (runs/clean_signoff.rst) has since done both from a clean checkout of commit 17b6513: the bases
+rebuilt with clean-signoff-4's hashes, ``chroma_stage_eco`` gave SIGNOFF PASS in one run with 32 checks, and its
+``record`` check found the rows above equal.

@@ -79,6 +79,11 @@ stage-eco-1                 5550cc6    function and spare   +10.2     0         
                                        ECO on the release                                                            none moved; flat
                                        1.1 top, sign-off                                                             setup +8.4 ps, hold
                                        in parts                                                                      +6.9 ps
+clean-signoff-5             17b6513    ``make signoff``,    +10.2     0          +6.9 (FF)    none            0      release 1.2; bases
+                                       SIGNOFF PASS on                                                               rebuilt unchanged,
+                                       both ECO                                                                      every own check
+                                       configurations                                                                passed (Clean-
+                                                                                                                     checkout sign-off)
 ==========================  =========  ===================  ========  =========  ===========  ==============  =====  ====================
 
 Run lane-synth-ds4 synthesized a copy of the frozen RTL with ``DS_WIDTH`` set to 4, only to size that setting. It
@@ -94,5 +99,5 @@ and 9 used the scripts of the commit that follows 39f10a1.
 
 Records: lane placement (Lane placement at the real clock), top placement (Top placement), lane routing (Lane clock
 tree, routing and sign-off), top routing (Top clock tree, routing and sign-off), testbench and mutants (Testbench and
-mutant runs), the clean-checkout runs (Clean-checkout sign-off), and the sign-off output of releases 1.0 and 1.1
-(clean-signoff-2 and clean-signoff-4) and of clean-signoff-3 (Sign-off excerpts).
+mutant runs), the clean-checkout runs (Clean-checkout sign-off), and the sign-off output of releases 1.0, 1.1 and 1.2
+(clean-signoff-2, clean-signoff-4 and clean-signoff-5) and of clean-signoff-3 (Sign-off excerpts).

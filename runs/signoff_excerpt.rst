@@ -1,6 +1,98 @@
 Sign-off excerpts
 =================
 
+Release 1.2, clean-signoff-5
+----------------------------
+
+Lines copied from the sign-off command's output (signoff 1.6d) of run clean-signoff-5, ``make signoff`` from a clean
+checkout of commit 17b6513 (release 1.2, runs/clean_signoff.rst); notes are left out except those of [frozen],
+nothing else is edited, and long lines are cut at 150 characters.
+
+Partition, ``signoff run signoff/chroma_lane_eco.toml -D build=build -j 6 --out build/signoff/chroma_lane_eco``:
+
+::
+
+  PASS  lock         1 of 1 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 65 s
+  PASS  grid         7 of 7 items passed, 79 s
+  PASS  size         2 of 2 items passed, 81 s
+  PASS  structure    7 of 7 items passed, 96 s
+  PASS  design       14 of 14 items passed, 209 s
+  PASS  equiv        6 of 6 items passed, 335 s
+  PASS  frozen       7 of 7 items passed, 394 s
+          note: logic: frozen.except allows 50 changes
+          note: clock_tree: frozen.except allows 50 changes
+  PASS  lvs          7 of 7 items passed, 504 s
+  PASS  crossings    4 of 4 items passed, 605 s
+  PASS  parasitics   3 of 3 items passed, 1122 s
+  PASS  electrical   19 of 19 items passed, 1123 s
+  PASS  slack        54 of 54 items passed, 1130 s
+  PASS  corners      14 of 14 items passed, 1130 s
+  PASS  bench        15 of 15 items passed, 1153 s
+  PASS  macros       15 of 15 items passed, 1473 s
+  PASS  coverage     3 of 3 items passed, 1631 s
+  PASS  routing      6 of 6 items passed, 2284 s
+  PASS  exceptions   3 of 3 items passed, 2649 s
+  PASS  constrained  26 of 26 items passed, 2651 s
+  PASS  clocks       15 of 15 items passed, 2652 s
+  PASS  sdc          29 of 29 items passed, 2653 s
+  PASS  power        3 of 3 items passed, 2756 s
+  PASS  ir           2 of 2 items passed, 3114 s
+  PASS  drc          3 of 3 items passed, 3430 s
+  PASS  gatesim      24 of 24 items passed, 3995 s
+  PASS  mutants      2 of 2 items passed, 4190 s
+  PASS  rtl          7 of 7 items passed, 4364 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        9 of 9 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       19 of 19 items passed, 0 s
+  figures: bench_ctu_luma_cycles=512 bench_fetch_cycles_per_response=1 bench_fetch_latency_cycles=6 bench_cycles=13287 bench_mbist_cycles=2708 synth_c
+  SIGNOFF PASS chroma_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Top, ``signoff run signoff/chroma_stage_eco.toml -D build=build -j 6 --out build/signoff/chroma_stage_eco``:
+
+::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         1 of 1 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 50 s
+  PASS  size         2 of 2 items passed, 50 s
+  PASS  structure    7 of 7 items passed, 52 s
+  PASS  frozen       6 of 6 items passed, 69 s
+          note: clock_tree: frozen.except allows 22 changes
+  PASS  parasitics   3 of 3 items passed, 74 s
+  PASS  slack        54 of 54 items passed, 76 s
+  PASS  electrical   19 of 19 items passed, 76 s
+  PASS  corners      14 of 14 items passed, 78 s
+  PASS  design       14 of 14 items passed, 79 s
+  PASS  crossings    9 of 9 items passed, 106 s
+  PASS  grid         7 of 7 items passed, 198 s
+  PASS  rtl          6 of 6 items passed, 404 s
+  PASS  equiv        6 of 6 items passed, 438 s
+  PASS  routing      6 of 6 items passed, 574 s
+  PASS  power        4 of 4 items passed, 665 s
+  PASS  bench        16 of 16 items passed, 712 s
+  PASS  macros       7 of 7 items passed, 746 s
+  PASS  clocks       24 of 24 items passed, 764 s
+  PASS  exceptions   3 of 3 items passed, 764 s
+  PASS  constrained  26 of 26 items passed, 767 s
+  PASS  gatesim      24 of 24 items passed, 806 s
+  PASS  sdc          30 of 30 items passed, 808 s
+  PASS  coverage     3 of 3 items passed, 812 s
+  PASS  ir           2 of 2 items passed, 949 s
+  PASS  lvs          7 of 7 items passed, 953 s
+  PASS  mutants      2 of 2 items passed, 2075 s
+  PASS  drc          3 of 3 items passed, 4663 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        10 of 10 items passed, 0 s
+  PASS  faults       10 of 10 items passed, 1892 s
+  PASS  record       20 of 20 items passed, 0 s
+  figures: bench_ctu_luma_cycles=512 bench_fetch_cycles_per_response=1 bench_fetch_latency_cycles=6 bench_cycles=13351 bench_mbist_cycles=2708 synth_c
+  SIGNOFF PASS chroma_stage_eco: 32 passed; not applicable: antenna, rebuilt
+
 Release 1.2 ECO configurations, stage-eco-1
 --------------------------------------------
 
