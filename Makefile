@@ -768,6 +768,18 @@ setup-classes: $(FLAT_ESTIMATES)
 	grep "^classes:" $(FLAT)/classes/top_$(mode).log; ) \
 	exit $$status
 
+# The worst setup path flat at SS in func mode to one endpoint (FLAT_PATH_TO, a
+# port or a pin, or "outputs" for every output port), with its common-path credit: an output budget counts from a
+# reference flop inside the block, and the credit that the launch shares with
+# that flop's clock path is one that the chip's capture flop would not get
+.PHONY: flat-path
+flat-path: $(FLAT_ESTIMATES)
+	@mkdir -p $(FLAT)/path
+	@$(call flat_stage_session,func,SS,constraints/chroma_stage_func.sdc,$(call flat_lane_spef,SS)) \
+	FLAT_OUT=$(FLAT)/path FLAT_PATH_TO='$(value FLAT_PATH_TO)' \
+	  $(PNR) flow/common/flat_path.tcl > $(FLAT)/path/path.log 2>&1; status=$$?; \
+	grep -E "^path: (FAIL|worst|[0-9]+ endpoints|paths in)" $(FLAT)/path/path.log; exit $$status
+
 # Plant one fault for each check on the passing shift run at SS, and require
 # the flat timing to fail on each for its own reason: the constraints at a
 # 1 ns period, a partition SPEF that is not there, the partition netlist left
