@@ -31,9 +31,10 @@ clock          period     edge   layer  pin centre (um)      mean insertion dela
 
 The insertion delays come from the clock report (``make clock-report``) on the ECO'd layouts of release 1.2 and the
 sign-off command's parasitics of them, in the release run clean-signoff-5 (runs: Clean-checkout sign-off), whose
-clock tree is release 1.1's with the 14 FAILSUM flops added. The ``clk_reg`` figures come from the same report run
-with ``clk_reg`` on the layouts of stage-eco-1, which equal the release run's; in the release run the command's mean
-``clk_reg`` arrival is 86.1 ps at SS and 50.5 ps at FF.
+clock tree is release 1.1's with the 14 FAILSUM flops added. The ``clk_reg`` figures come from the same report with
+``CLOCK_NAME=clk_reg`` in the environment, run after the release run on its files (the partition has no ``clk_reg``,
+so its half of that report fails with "no clock clk_reg" and is not used); the command's mean ``clk_reg`` arrival in
+the release run is 86.1 ps at SS and 50.5 ps at FF.
 Port budgets count from the mean clock arrival at the block's registers, so your tree must deliver ``clk_core`` to
 the pin early by the insertion delay relative to the registers that exchange data with the block. Note that the
 insertion delay moves by about 160 ps between SS and FF, which your own tree must track or your budgets must cover.
@@ -211,7 +212,11 @@ clean-signoff-4) the worst setup path at SS in the ``func`` and ``mbist`` modes 
 path. The block's worst hold path, +7.6 ps at FF, runs from the pin ``reg_addr[7]`` into ``u_reg_target``. On the ECO'd
 layouts of release 1.2 (release run clean-signoff-5, as in stage-eco-1) the command reads the worst setup path from ``luma_hdr[94]`` into ``u_lane5`` at
 +10.2 ps and the worst hold at +6.9 ps, and flat timing reads +8.4 ps of setup on ``luma_hdr[96]`` into ``u_lane5``,
-+13.1 ps on ``fetch_rsp_data[230]``, and +6.9 ps of hold at FF.
++13.1 ps on ``fetch_rsp_data[230]``, and +6.9 ps of hold at FF. An output budget counts from a reference flop inside
+the block, and flat timing credits the clock path that the launching flop shares with it, which your capture flop
+does not share. Without that credit the worst output port is ``fetch_rsp_data[550]`` at +1.8 ps of setup at SS
+(``make flat-path FLAT_PATH_TO=outputs``, release run clean-signoff-5), so the output budgets of the fetch response
+have almost no margin left in the block: give them the full budget in the chip.
 
 What was not checked
 --------------------

@@ -317,12 +317,26 @@ the same checkout, gives flat: flop to flop +29.3 ps (inside ``u_lane4``'s ``u_c
 (``luma_hdr[96]`` into ``u_lane5``), flop to output +13.1 ps (``u_lane1`` to ``fetch_rsp_data[230]``) and into a
 latch +169.5 ps; the top alone on the partition's slow view reads +161.7, +11.9, +0.6 and +245.8 ps. The output
 path to ``fetch_rsp_data[550]``, the tightest flat path of release 1.1 (+4.7 ps), is no longer the worst flat output
-path, as in stage-eco-1: the partition's ECO rerouted 26 nets beside its tie nets, and the command extracted the
-ECO'd layouts anew (runs/eco.rst). Why that path gained more than 8 ps was not traced.
+path, as in stage-eco-1. ``make flat-path`` (added after the release commit, run in the checkout after the release
+run on its files, with the ECO'd inputs) shows why: the path's arrival is 668.9 ps in both releases, but an output
+budget counts from a reference flop that the constraints take at the mean clock arrival (through the sign-off
+command's constraint helper), and the credit for the clock path that the launching flop shares with that flop
+(common-path pessimism removal) changed. Release 1.1's flat report (clean-signoff-4) has the reference in ``u_lane0``
+and gives 4.7 ps of credit; release 1.2's has it in ``u_lane2``, which shares the tree with ``u_lane3`` down to the
+fourth level, and gives 23.1 ps, so +24.9 ps. Which change of the ECO moved the reference was not traced. A chip's capture flop shares none of the block's tree, so that credit is optimistic.
+Without it the worst of the 1,043 timed output ports is ``fetch_rsp_data[550]`` at +1.8 ps, and
+``fetch_rsp_data[230]`` is at +2.4 ps (13.1 ps with 10.7 ps of credit); in release 1.1 ``fetch_rsp_data[550]`` was at
+0.0 ps without it. Input paths get no such credit (``luma_hdr[96]``: +8.4 ps, credit 0). ``make flat-path`` stops
+with a failure on a name that is no port or pin (seen with ``FLAT_PATH_TO=nothing``) and on an endpoint that no
+timed path ends at (seen with the partition's input pin ``u_lane5/luma_hdr[11]``, a hierarchical pin where no
+path ends).
 
 The clock report passes at both corners: the top's own 256 ``clk_core`` flops at a mean of 427.7 ps at SS (264.9 ps
 at FF) with a spread of 26.4 ps, the partitions' means 6.8 ps before to 14.8 ps after them at SS, and every flop
-inside its 30 ps window. The own solver reads the top's drop at 1.13% on VDD and 1.01% on VSS; the sums over both
+inside its 30 ps window. The same report with ``CLOCK_NAME=clk_reg``, run in the checkout after the release run on
+its files, gives the top's 86 ``clk_reg`` flops a mean of 85.8 ps at SS and 50.6 ps at FF, with spreads of 1.8 and
+2.0 ps (the partition has no ``clk_reg``, so that half of the report fails and is not used). The own solver reads
+the top's drop at 1.13% on VDD and 1.01% on VSS; the sums over both
 levels are 1.70% and 1.67% (2.25% and 2.21% with the command's top figure). The SLVT share is 2.9% of the 342,415
 cells of both levels (9,888), 342 of them among the top's own 9,121 cells (3.7%). The scan shift runs pass: the
 partition's 8 chains of 1,699 to 1,700 flops, and the top's 8 chains of 10,234 to 10,249 with its six partitions and
@@ -338,6 +352,6 @@ sign-off outputs. The manifest names the commit as v1.2 and the run as clean-sig
 those above. Its constraint check reads each of the six SDCs back against the hand-off netlist, Liberty and SPEF
 without an error: the partition's functional SDC reads +22.6 ps of setup and +7.9 ps of hold, and the top's +0.6 ps
 and +6.9 ps, the top-alone reading of the output path to ``fetch_rsp_data[550]`` (explained under clean-signoff-3),
-which flat timing reads at no less than the worst flat output path's +13.1 ps. The partition's timing views
+which flat timing reads at +24.9 ps, or +1.8 ps without the common-path credit explained above. The partition's timing views
 were written one corner a session. The SRAM views are typical only, so every timing view that rests on them is an
 estimate, as the manifest says.
