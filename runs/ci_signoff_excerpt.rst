@@ -26,6 +26,12 @@ With the step that runs lock, design and bench on the top's ECO configuration of
 ran on the machine: the top's function checks 776 s (mutants 773 s), the lane's 555 s followed by the ECO step's
 140 s, and the layout steps 729 s. The shorter bench of this release took the top's mutants from 1,121 s to 773 s.
 
+After the release run of 1.2, a clean clone of commit 5f8e11a (its record) with a new, empty home folder passed all
+twelve steps in 767 s of wall time, and a clean clone of commit fea038d (``make flat-path`` and its record) in 692 s
+(11 minutes 32 s of the shell's clock), each with nothing else running: on fea038d the top's function checks 692 s,
+and the lane's 503 s followed by the ECO step's 119 s. The bench runs took 41 s there for the partition, 45 s for the
+top and 48 s for the top's ECO configuration, all above the command's guidance of 40 s (signoff/pending, ``bench_time``).
+
 ::
 
   top ECO function (make eco-source, then --only lock,design,bench)
