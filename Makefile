@@ -734,18 +734,22 @@ $(FLAT)/estimate/chroma_stage.spef: $(STAGE)/placed.v
 
 .PHONY: flat-timing flat-timing-fault clock-report clock-report-fault
 
-# Setup and hold at SS, hold at FF, for every mode; the table is summary.txt
+# Setup and hold at SS, hold at FF, for every mode; the table is summary.txt,
+# and outputs.txt has the output slack without the common-path credit in func
+# and mbist at SS
 flat-timing: $(FLAT_ESTIMATES)
 	@mkdir -p $(FLAT)/timing
-	@rm -f $(FLAT)/timing/summary.txt
+	@rm -f $(FLAT)/timing/summary.txt $(FLAT)/timing/outputs.txt
 	@status=0; \
 	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),\
 	echo "Flat timing of $(mode) at $(corner)"; \
 	$(call flat_stage_session,$(mode),$(corner),constraints/chroma_stage_$(mode).sdc,$(call flat_lane_spef,$(corner))) \
-	FLAT_OUT=$(FLAT)/timing FLAT_SUMMARY=$(FLAT)/timing/summary.txt \
+	FLAT_OUT=$(FLAT)/timing FLAT_SUMMARY=$(FLAT)/timing/summary.txt FLAT_OUTPUT_SUMMARY=$(FLAT)/timing/outputs.txt \
 	  $(PNR) flow/common/flat_timing.tcl > $(FLAT)/timing/$(mode)_$(corner).log 2>&1 || status=1; \
 	grep -E "^flat: (FAIL|.* (PASS|FAIL) after)" $(FLAT)/timing/$(mode)_$(corner).log; )) \
-	cat $(FLAT)/timing/summary.txt; exit $$status
+	cat $(FLAT)/timing/summary.txt; \
+	$(if $(and $(filter func mbist,$(FLAT_MODES)),$(filter SS,$(FLAT_CORNERS))),cat $(FLAT)/timing/outputs.txt || status=1;) \
+	exit $$status
 
 # Worst setup path of each kind at SS in the functional modes: flat across
 # both levels, and the top alone on the partition's timing view, as the
@@ -784,11 +788,15 @@ flat-path: $(FLAT_ESTIMATES)
 # the flat timing to fail on each for its own reason: the constraints at a
 # 1 ns period, a partition SPEF that is not there, the partition netlist left
 # out, a partition SPEF that lacks half its nets, and a constant on clk_reg.
+# The outputs fault runs in func instead: every output budget grows by the
+# unchanged run's worst output slack without the common-path credit plus 5 ps.
 FLAT_FAULT    := $(FLAT)/fault
-FLAT_FAULTS   := period spef netlist parasitics constraints
+FLAT_FAULTS   := period spef netlist parasitics constraints outputs
 flat_fault_sdc    = constraints/chroma_stage_shift.sdc
 flat_fault_sdc_period      = $(FLAT_FAULT)/shift_1ns.sdc
 flat_fault_sdc_constraints = constraints/chroma_stage_shift.sdc $(FLAT_FAULT)/clock_constant.sdc
+flat_fault_sdc_outputs     = $(FLAT_FAULT)/func_late.sdc
+flat_fault_mode_outputs    = func
 flat_fault_spef   = $(call flat_lane_spef,SS)
 flat_fault_spef_spef       = $(FLAT_FAULT)/absent.spef
 flat_fault_spef_parasitics = $(FLAT_FAULT)/half.spef
@@ -797,8 +805,9 @@ flat_fault_message_spef        = FAIL missing input
 flat_fault_message_netlist     = FAIL partition u_lane0 is missing or not linked
 flat_fault_message_parasitics  = FAIL .* drivers with loads lack parasitics
 flat_fault_message_constraints = FAIL .* unconstrained endpoints
+flat_fault_message_outputs     = FAIL output slack without the common-path credit
 flat_fault_session = $(call flat_session,chroma_stage,SS,$(or $(flat_fault_sdc_$(1)),$(flat_fault_sdc)),$(if $(filter netlist,$(1)),,$(FLAT_LANE_NETLIST)) $(FLAT_STAGE_NETLIST),$(call flat_stage_spef,SS),$(or $(flat_fault_spef_$(1)),$(flat_fault_spef)),$(FLAT_UNCONSTRAINED),$(FLAT_CLOCK_TREE)) \
-  FLAT_MODE=shift FLAT_CHECKS="setup hold" FLAT_OUT=$(FLAT_FAULT)/$(1)
+  FLAT_MODE=$(or $(flat_fault_mode_$(1)),shift) FLAT_CHECKS="setup hold" FLAT_OUT=$(FLAT_FAULT)/$(1)
 
 flat-timing-fault: $(FLAT_ESTIMATES)
 	@mkdir -p $(FLAT_FAULT)
@@ -812,6 +821,17 @@ flat-timing-fault: $(FLAT_ESTIMATES)
 	@echo "Flat timing of shift at SS, unchanged"
 	@$(call flat_fault_session) FLAT_OUT=$(FLAT_FAULT)/baseline $(PNR) flow/common/flat_timing.tcl > $(FLAT_FAULT)/baseline.log 2>&1 \
 	  || { grep "^flat: FAIL" $(FLAT_FAULT)/baseline.log; echo "the unchanged run fails, so the faults prove nothing"; exit 1; }
+	@echo "Flat timing of func at SS, unchanged"
+	@$(call flat_fault_session,outputs) FLAT_SDC=constraints/chroma_stage_func.sdc FLAT_OUT=$(FLAT_FAULT)/baseline_func \
+	  $(PNR) flow/common/flat_timing.tcl > $(FLAT_FAULT)/baseline_func.log 2>&1 \
+	  || { grep "^flat: FAIL" $(FLAT_FAULT)/baseline_func.log; echo "the unchanged func run fails, so the outputs fault proves nothing"; exit 1; }
+	@late=$$(sed -n 's/^flat: worst output without the common-path credit: .* at \([0-9.]*\) ps$$/\1/p' $(FLAT_FAULT)/baseline_func.log); \
+	test -n "$$late" || { echo "the unchanged func run gives no output slack without the credit"; exit 1; }; \
+	sed -E "s/^(budget_outputs \S+ \[get_ports [^]]*\]) (.*)$$/\1 [expr {\2 + $$late + 5}]/" \
+	  constraints/chroma_stage_func.sdc > $(FLAT_FAULT)/func_late.sdc; \
+	test $$(grep -c "+ $$late + 5}]$$" $(FLAT_FAULT)/func_late.sdc) -eq $$(grep -c "^budget_outputs" constraints/chroma_stage_func.sdc) \
+	  || { echo "not every output budget of $(FLAT_FAULT)/func_late.sdc was changed"; exit 1; }; \
+	echo "every output budget $$late + 5 ps later"
 	@$(foreach fault,$(FLAT_FAULTS),\
 	echo "Flat timing with the $(fault) fault"; \
 	if $(call flat_fault_session,$(fault)) $(PNR) flow/common/flat_timing.tcl > $(FLAT_FAULT)/$(fault).log 2>&1; then \

@@ -212,11 +212,35 @@ clean-signoff-4) the worst setup path at SS in the ``func`` and ``mbist`` modes 
 path. The block's worst hold path, +7.6 ps at FF, runs from the pin ``reg_addr[7]`` into ``u_reg_target``. On the ECO'd
 layouts of release 1.2 (release run clean-signoff-5, as in stage-eco-1) the command reads the worst setup path from ``luma_hdr[94]`` into ``u_lane5`` at
 +10.2 ps and the worst hold at +6.9 ps, and flat timing reads +8.4 ps of setup on ``luma_hdr[96]`` into ``u_lane5``,
-+13.1 ps on ``fetch_rsp_data[230]``, and +6.9 ps of hold at FF. An output budget counts from a reference flop inside
-the block, and flat timing credits the clock path that the launching flop shares with it, which your capture flop
-does not share. Without that credit the worst output port is ``fetch_rsp_data[550]`` at +1.8 ps of setup at SS
-(``make flat-path FLAT_PATH_TO=outputs``, release run clean-signoff-5), so the output budgets of the fetch response
-have almost no margin left in the block: give them the full budget in the chip.
++13.1 ps on ``fetch_rsp_data[230]``, and +6.9 ps of hold at FF.
+
+An output budget counts from a reference flop inside the block, the register nearest the mean clock arrival, and
+flat timing credits the clock path that the launching flop shares with it, which your capture flop does not share.
+Flat timing therefore also times every output without that credit in the ``func`` and ``mbist`` modes at SS, and
+fails below 0. On the files of the release run clean-signoff-5, in a run of that check made after the release, the
+worst port of each group reads as follows, in both modes:
+
+====================  ======  ======================  ======================
+ports                 count   setup at SS             without the credit
+====================  ======  ======================  ======================
+``fetch_rsp_data``    960     +13.1 ps                +1.8 ps
+``fetch_req_ready``   6       +30.3 ps                +19.3 ps
+``fetch_rsp_tag``     24      +40.1 ps                +28.8 ps
+``fetch_rsp_valid``   6       +49.0 ps                +37.2 ps
+``luma_ready``        6       +51.0 ps                +38.3 ps
+``wb_ready``          6       +162.3 ps               +151.5 ps
+``mbist_done``        1       +244.5 ps               +239.8 ps
+``mbist_fail``        1       +248.0 ps               +243.3 ps
+``reg_ack``           1       +3499.2 ps              +3494.4 ps
+``reg_rdata``         32      +3521.3 ps              +3516.5 ps
+``scan_out``          8       not timed               not timed
+====================  ======  ======================  ======================
+
+The worst port without the credit is ``fetch_rsp_data[550]``, launched in ``u_lane3``. The scan outputs are held
+low outside test mode, so no path reaches them in these modes. The reference flop lies in ``u_lane2`` in release
+1.2 and lay in ``u_lane0`` in release 1.1, where the same port read 0.0 ps without the credit, and any change of the
+clock tree can move it again. The output budgets of the fetch response therefore have almost no margin left in the
+block, so give them the full budget in the chip.
 
 What was not checked
 --------------------

@@ -207,3 +207,101 @@ These stage runs did not rebuild the bases, and judged the top's configuration i
 clean-signoff-5 (runs/clean_signoff.rst) has since done both from a clean checkout of commit 17b6513: the bases
 rebuilt with clean-signoff-4's hashes, ``chroma_stage_eco`` gave SIGNOFF PASS in one run with 32 checks, and its
 ``record`` check found the rows above equal.
+
+Reference flop of the output budgets
+------------------------------------
+
+Every output budget of the top counts from one register clock pin. The top's constraints take it from the sign-off
+command's constraint helper (``at_mean_arrival clk_core``), which is evaluated in each flat session after the
+parasitics are read. The helper takes every rising-edge register of ``clk_core`` (macros and clock gates are left
+out), sets each one's latency midway between its early and late arrival, and picks the register nearest the mean of
+those latencies, by name where two are equally near. In flat timing that is every flop of both levels. The 308 spare
+flops of release 1.2 have their clock pin tied and are not counted.
+
+A session that loads the flat timing at SS in ``func`` and then writes out each register's latency and the chosen pin
+(a script of the session's own, not kept in the repository) was run after the release on the files of
+clean-signoff-4 (release 1.1) and clean-signoff-5 (release 1.2):
+
+=====================  =========  ====================  ==========  ============
+release                partition  offset from the mean  registers   mean latency
+=====================  =========  ====================  ==========  ============
+1.1 (clean-signoff-4)  u_lane0    -0.0001 ps            81,926      432.529 ps
+1.2 (clean-signoff-5)  u_lane2    -0.001 ps             81,940      432.541 ps
+=====================  =========  ====================  ==========  ============
+
+The two references are ``u_luma_downsample.g_left_row[8].g_left_half[1].sums[3]$_DFF_P_`` in ``u_lane0`` and
+``u_luma_downsample.stage_sum[0][1][1]$_DFF_P_`` in ``u_lane2``, which the flat reports of the output paths name too.
+
+The mean moved by only 0.012 ps, but the flops near it lie closer together than that. Seven are within 0.01 ps of
+the mean of release 1.2 and 120 within 0.1 ps, spread over the partitions. Release 1.1's reference is
+0.011 ps before the new mean, so the nearest flop is now one in ``u_lane2``. The shift of the mean splits as follows:
+
+=============================================================  ============  ==============================================
+change of release 1.2                                          mean moves    source of the shift
+=============================================================  ============  ==============================================
+partition ECO (spare cells, tie nets, 26 rerouted nets)        +0.0089 ps    every partition flop 0.0089 ps later on
+                                                                             average (at most 0.24 ps), the same in all
+                                                                             six copies
+top ECO, at the top's 242 earlier flops                        +0.0030 ps    the 16 flops on ``clknet_delay_0_1``, which
+                                                                             the FAILSUM flops joined, 6.4 ps later, and
+                                                                             12 other leaves of that stage 0.75 to 0.94
+                                                                             ps later
+the 14 FAILSUM flops themselves                                +0.0004 ps    their mean latency is 434.68 ps
+=============================================================  ============  ==============================================
+
+The partition's change alone, applied to release 1.1's latencies, puts the reference in ``u_lane2``. The top's
+change and the FAILSUM flops alone keep it in ``u_lane0``. So the partition ECO moved the reference. In the
+partition's extracted SS parasitics no clock net was rerouted (all 841 keep their resistances), but 165 of them have
+a different total capacitance, by up to +0.2 fF (``clknet_leaf_3__14486_``), because the new tie nets of the spares
+and the 26 rerouted signal nets run beside them. Which of these new wires weighs most was not separated. The setup
+and hold ECOs of release 1.1 are in both layouts, so they play no part. These shares are recombinations of the
+latencies measured in the two sessions, not new extractions of layouts with one change each.
+
+The credit follows from the place of the reference. The launching flop of ``fetch_rsp_data[550]`` is in ``u_lane3``,
+and ``u_lane2`` sits next to it (slot order 0, 5, 1, 4, 2, 3) and shares the top's tree with it down to
+``clkbuf_4_0__f_clk_core``. That gives 23.1 ps of credit, against 4.7 ps from ``u_lane0``. The early arrival at the
+new reference, from which the budget counts, is 1.8 ps later than at the old one, so the slack without the credit
+also rose, from 0.0 to +1.8 ps. A small change anywhere in the tree can move the reference again, by a lane or more,
+and with it the credit, which is why the flat check now judges the outputs without it.
+
+Output slack without the credit
+-------------------------------
+
+``make flat-timing`` now also times every output again with the common-path credit turned off, in ``func`` and
+``mbist`` at SS. It fails when any output's slack without the credit is below 0, and prints each group of ports
+(a bus by its name) in build/flat/timing/outputs.txt. The setup and hold checks before it are unchanged. Its outputs
+fault (``make flat-timing-fault``) raises every output budget of the ``func`` constraints by the unchanged run's
+worst output slack without the credit plus 5 ps. On the files of clean-signoff-5 the run failed as it must, while
+its setup check still passed at +6.3 ps::
+
+  every output budget 1.8 + 5 ps later
+  Flat timing with the outputs fault
+  flat: FAIL output slack without the common-path credit -5.0 ps at 12 ports, worst fetch_rsp_data[550]
+  flat timing failed on each fault, as it must
+
+The five earlier faults failed for their own reasons in the same run. ``make flat-timing`` with the ECO'd inputs on
+the files of clean-signoff-5 (``SIGNOFF_OUT`` pointing there, four threads) passed in every mode and corner, with the
+release run's summary unchanged. The same sessions on the files of clean-signoff-4 (``func`` and ``mbist`` at SS only)
+passed too, at 0.0 ps. ``func`` and ``mbist`` give the same figures in both releases:
+
+====================  ======  =============================  =============================
+ports                 count   release 1.1 (clean-signoff-4)  release 1.2 (clean-signoff-5)
+                              with credit, without           with credit, without
+====================  ======  =============================  =============================
+``fetch_rsp_data``    960     +4.7 ps, +0.0 ps               +13.1 ps, +1.8 ps
+``fetch_req_ready``   6       +22.3 ps, +17.6 ps             +30.3 ps, +19.3 ps
+``fetch_rsp_tag``     24      +31.7 ps, +27.0 ps             +40.1 ps, +28.8 ps
+``fetch_rsp_valid``   6       +40.2 ps, +35.5 ps             +49.0 ps, +37.2 ps
+``luma_ready``        6       +41.4 ps, +36.7 ps             +51.0 ps, +38.3 ps
+``wb_ready``          6       +154.4 ps, +149.7 ps           +162.3 ps, +151.5 ps
+``mbist_fail``        1       +277.4 ps, +257.0 ps           +248.0 ps, +243.3 ps
+``mbist_done``        1       +281.7 ps, +261.3 ps           +244.5 ps, +239.8 ps
+``reg_ack``           1       +3498.6 ps, +3493.8 ps         +3499.2 ps, +3494.4 ps
+``reg_rdata``         32      +3521.3 ps, +3516.5 ps         +3521.3 ps, +3516.5 ps
+``scan_out``          8       not timed                      not timed
+====================  ======  =============================  =============================
+
+Each figure is the worst port of its group, with and without the credit. The worst port without the credit is
+``fetch_rsp_data[550]`` in both releases. The scan outputs are held low by ``scan_mode`` in these modes, so no path
+reaches them. The sign-off command still times the outputs with the credit, and the check was not run at FF, where
+only hold is checked and the output budgets have no minimum above 0.

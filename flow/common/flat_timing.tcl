@@ -271,6 +271,114 @@ foreach check [setting FLAT_CHECKS {setup hold}] {
   report_checks -path_delay $side -digits 1
 }
 
+# Time the outputs again without the common-path credit. An output budget counts from a reference flop inside the
+# block, and the clock path that the launching flop shares with it earns a credit that the chip's capture flop
+# does not get, so in the functional modes each output must also meet its budget with that credit turned off.
+set output_modes [setting FLAT_OUTPUT_MODES {func mbist}]
+if {"setup" in [setting FLAT_CHECKS {setup hold}] && $mode in $output_modes} {
+  set credited [dict create]
+  foreach port [all_outputs] {
+    dict set credited [get_full_name $port] [get_property $port slack_max]
+  }
+  if {![info exists ::sta_crpr_enabled]} {
+    problem "the timer offers no switch for the common-path credit"
+  } else {
+    set ::sta_crpr_enabled 0
+  }
+
+  # Read each output again, grouped by bus
+  set groups [dict create]
+  set timed [dict create]
+  set untimed 0
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    set bare [get_property $port slack_max]
+    set slack [dict get $credited $name]
+    regsub {\[[0-9]+\]$} $name "" group
+    dict lappend groups $group $name
+    if {![string is double -strict $bare] || ![string is double -strict $slack]} {
+      problem "unreadable slack '$bare' or '$slack' at output $name"
+    } elseif {$bare > 1e20} {
+      incr untimed
+    } else {
+      if {$bare > $slack + 0.05} {
+        problem [format "output %s reads %.1f ps without the credit, above its %.1f ps with it" $name $bare $slack]
+      }
+      dict set timed $group $name [list $slack $bare]
+    }
+  }
+
+  # Report each group and its worst port
+  set rows {}
+  set failing 0
+  set worst ""
+  dict for {group names} $groups {
+    if {![dict exists $timed $group]} {
+      lappend rows [list $group [llength $names] 0 - - -]
+      continue
+    }
+    set paths [dict get $timed $group]
+    set least ""
+    set tightest ""
+    dict for {name pair} $paths {
+      lassign $pair slack bare
+      if {$least eq "" || $slack < $least} {
+        set least $slack
+      }
+      if {$tightest eq "" || $bare < [lindex [dict get $paths $tightest] 1]} {
+        set tightest $name
+      }
+      if {$bare < 0} {
+        incr failing
+      }
+    }
+    set bare [lindex [dict get $paths $tightest] 1]
+    if {$worst eq "" || $bare < [lindex [dict get $timed {*}$worst] 1]} {
+      set worst [list $group $tightest]
+    }
+    lappend rows [list $group [llength $names] [dict size $paths] [format %.1f $least] [format %.1f $bare] $tightest]
+  }
+  say "[expr {[dict size $credited] - $untimed}] of [dict size $credited] outputs timed, slack with and without the common-path credit:"
+  foreach row [lsort -index 0 $rows] {
+    lassign $row group count ports least bare name
+    if {$ports == 0} {
+      puts [format "  %-16s %4d ports, none timed" $group $count]
+    } else {
+      puts [format "  %-16s %4d ports, %4d timed, worst %.1f ps, without the credit %.1f ps at %s" {*}$row]
+    }
+  }
+  if {$worst eq ""} {
+    problem "no output path is timed"
+  } else {
+    set name [lindex $worst 1]
+    set bare [lindex [dict get $timed {*}$worst] 1]
+    say [format "worst output without the common-path credit: %s at %.1f ps" $name $bare]
+    report_checks -path_delay max -to [get_ports $name] -format full_clock_expanded -digits 1 > $out/${mode}_${corner}_outputs.rpt
+    if {$bare < 0} {
+      problem [format "output slack without the common-path credit %.1f ps at %d ports, worst %s" $bare $failing $name]
+    }
+  }
+
+  # Add the groups to the outputs table
+  set output_summary [setting FLAT_OUTPUT_SUMMARY]
+  if {$output_summary ne ""} {
+    set columns "%-6s %-6s %-18s %6s %6s %10s %15s  %s"
+    set fresh [expr {![file exists $output_summary]}]
+    set handle [open $output_summary a]
+    if {$fresh} {
+      puts $handle [format $columns mode corner ports count timed "setup WNS" "without credit" "worst port"]
+    }
+    foreach row [lsort -index 0 $rows] {
+      puts $handle [format $columns $mode $corner {*}$row]
+    }
+    close $handle
+  }
+
+  if {[info exists ::sta_crpr_enabled]} {
+    set ::sta_crpr_enabled 1
+  }
+}
+
 set result [expr {[llength $problems] ? "FAIL" : "PASS"}]
 write_summary $result $figures
 say "$mode $corner $result after [expr {[clock seconds] - $started}] s"
