@@ -641,27 +641,38 @@ LANE_SIM_NETLIST  ?= $(LANE)/final.v
 STAGE_SIM_NETLIST ?= $(STAGE)/final.v
 SCAN_SHIFT         = python3 scripts/scan_shift.py --cell-models $(CELL_MODELS) \
                        --simulate '$(call simulate_gates,scan_shift_tb)'
+LANE_SIM_PLAN     ?=
+STAGE_SIM_PLAN    ?=
+LANE_SHIFT_PLAN    = $(if $(LANE_SIM_PLAN),--plan $(LANE_SIM_PLAN))
+STAGE_SHIFT_PLAN   = $(if $(STAGE_SIM_PLAN),--plan $(STAGE_SIM_PLAN)) \
+                     $(if $(LANE_SIM_PLAN),--lane-plan $(LANE_SIM_PLAN))
 FOUR_STATE         = python3 scripts/four_state.py
 
 .PHONY: lane-scan-shift lane-scan-shift-fault stage-scan-shift stage-scan-shift-fault
 .PHONY: four-state four-state-fault stage-four-state
 
-lane-scan-shift: $(LANE_SIM_NETLIST)
-	$(SCAN_SHIFT) lane --netlist $(LANE_SIM_NETLIST) --out $(GATESIM)/lane_scan_shift
+lane-scan-shift: $(LANE_SIM_NETLIST) $(LANE_SIM_PLAN)
+	$(SCAN_SHIFT) lane --netlist $(LANE_SIM_NETLIST) $(LANE_SHIFT_PLAN) --out $(GATESIM)/lane_scan_shift
 
 # Swap the scan inputs of two flops on chains 1 and 2 in a copy; passes only
-# if the walk and the simulation both catch it
-lane-scan-shift-fault: $(LANE_SIM_NETLIST)
-	$(SCAN_SHIFT) lane --netlist $(LANE_SIM_NETLIST) --out $(GATESIM)/lane_scan_shift_fault --plant swap
+# if the walk and the simulation both catch it.  With a metal ECO plan, also
+# move the first pin of its first scan leg to a tie net.
+lane-scan-shift-fault: $(LANE_SIM_NETLIST) $(LANE_SIM_PLAN)
+	$(SCAN_SHIFT) lane --netlist $(LANE_SIM_NETLIST) $(LANE_SHIFT_PLAN) --out $(GATESIM)/lane_scan_shift_fault --plant swap
+	$(if $(LANE_SIM_PLAN),$(SCAN_SHIFT) lane --netlist $(LANE_SIM_NETLIST) $(LANE_SHIFT_PLAN) \
+	  --out $(GATESIM)/lane_scan_shift_leg_fault --plant leg)
 
-stage-scan-shift: $(STAGE_SIM_NETLIST) $(LANE_SIM_NETLIST)
-	$(SCAN_SHIFT) stage --netlist $(STAGE_SIM_NETLIST) --lane-netlist $(LANE_SIM_NETLIST) \
+stage-scan-shift: $(STAGE_SIM_NETLIST) $(LANE_SIM_NETLIST) $(STAGE_SIM_PLAN) $(LANE_SIM_PLAN)
+	$(SCAN_SHIFT) stage --netlist $(STAGE_SIM_NETLIST) --lane-netlist $(LANE_SIM_NETLIST) $(STAGE_SHIFT_PLAN) \
 	  --out $(GATESIM)/stage_scan_shift
 
-# Swap scan_in[1] and scan_in[2] of the third lane in a copy of the top
-stage-scan-shift-fault: $(STAGE_SIM_NETLIST) $(LANE_SIM_NETLIST)
-	$(SCAN_SHIFT) stage --netlist $(STAGE_SIM_NETLIST) --lane-netlist $(LANE_SIM_NETLIST) \
+# Swap scan_in[1] and scan_in[2] of the third lane in a copy of the top, and
+# cut the first scan leg of the plans as above
+stage-scan-shift-fault: $(STAGE_SIM_NETLIST) $(LANE_SIM_NETLIST) $(STAGE_SIM_PLAN) $(LANE_SIM_PLAN)
+	$(SCAN_SHIFT) stage --netlist $(STAGE_SIM_NETLIST) --lane-netlist $(LANE_SIM_NETLIST) $(STAGE_SHIFT_PLAN) \
 	  --out $(GATESIM)/stage_scan_shift_fault --plant swap-partition
+	$(if $(LANE_SIM_PLAN)$(STAGE_SIM_PLAN),$(SCAN_SHIFT) stage --netlist $(STAGE_SIM_NETLIST) \
+	  --lane-netlist $(LANE_SIM_NETLIST) $(STAGE_SHIFT_PLAN) --out $(GATESIM)/stage_scan_shift_leg_fault --plant leg)
 
 four-state: $(LANE_SIM_NETLIST)
 	$(FOUR_STATE) chroma_stage --rtl $(STAGE_RTL) --out $(GATESIM)/four_state_stage_rtl \

@@ -192,6 +192,9 @@ class Design:
         self.modules = modules
         self.outputs = outputs
         self.loads = {name: self.index_loads(module) for name, module in modules.items()}
+        self.drivers = {}
+        self.legs = {}
+        self.plans = {}
 
     def is_output(self, cell, pin):
         if cell == "assign":
@@ -202,6 +205,24 @@ class Design:
         if names is None:
             raise KeyError(f"no model for cell {cell}")
         return pin in names
+
+    def driver(self, module, net):
+        """Input port or instance pin that drives a net, as ("port", name) or (instance, pin)."""
+        if module.name not in self.drivers:
+            drivers = {}
+            for name, direction in module.ports.items():
+                if direction == "input":
+                    bits = [name]
+                    if name in module.widths:
+                        high, low = module.widths[name]
+                        bits = [f"{name}[{i}]" for i in range(min(high, low), max(high, low) + 1)]
+                    drivers.update((bit, ("port", name)) for bit in bits)
+            for instance in module.instances.values():
+                for pin, bits in instance.pins.items():
+                    if self.is_output(instance.cell, pin):
+                        drivers.update((bit, (instance, pin)) for bit in bits)
+            self.drivers[module.name] = drivers
+        return self.drivers[module.name].get(net)
 
     def index_loads(self, module):
         loads = {}
@@ -232,6 +253,7 @@ def scan_sinks(design, module, net):
     sinks = []
     pending = [(net, 0)]
     seen = set()
+    legs = design.legs.get(module.name, {})
     while pending:
         bit, inversions = pending.pop()
         if bit is None or bit in seen:
@@ -241,7 +263,9 @@ def scan_sinks(design, module, net):
             sinks.append(("port", bit, inversions))
         for instance, pin, index in design.loads[module.name].get(bit, []):
             kind = cell_kind(instance.cell)
-            if instance.cell in design.modules:
+            if (instance.name, pin) in legs:
+                sinks.append(("leg", module.instances[legs[(instance.name, pin)]], inversions))
+            elif instance.cell in design.modules:
                 if pin == "scan_in":
                     sinks.append(("partition", (instance, index), inversions))
             elif kind.startswith("SDFH") and pin == "SI":
@@ -257,12 +281,175 @@ def scan_sinks(design, module, net):
     return sinks
 
 
+# Metal ECO plans
+
+class PlanError(ValueError):
+    pass
+
+
+class Plan:
+    """Items of one level's metal ECO plan: spares taken, pins moved and scan legs."""
+
+    def __init__(self, paths=()):
+        self.paths = [Path(path) for path in paths]
+        self.spares = []
+        self.moves = []
+        self.legs = {}
+        self.renamed = {}
+        for path in self.paths:
+            self.read(path)
+
+        # Name the renamed spares of the legs by their new names
+        self.legs = {self.renamed.get(flop, flop): [(self.renamed.get(gate, gate), pin) for gate, pin in leg]
+                     for flop, leg in self.legs.items()}
+
+    def read(self, path):
+        if not path.is_file():
+            raise PlanError(f"no plan file {path}")
+        for number, line in enumerate(path.read_text().splitlines(), 1):
+            words = [unescape(word) for word in line.split("#", 1)[0].split()]
+            if not words:
+                continue
+            where = f"{path}:{number}"
+            keyword, fields = words[0], words[1:]
+            if keyword == "spare" and len(fields) >= 3:
+                pins = {}
+                for field in fields[2:]:
+                    pin, _, net = field.partition("=")
+                    net = net.removeprefix("new:")
+                    if not re.fullmatch(r"\w+", pin) or not net or pin in pins:
+                        raise PlanError(f"{where}: bad connection '{field}'")
+                    pins[pin] = net
+                name = fields[1] if fields[1] != "-" else fields[0]
+                if fields[0] in self.renamed or any(item["spare"] == fields[0] for item in self.spares):
+                    raise PlanError(f"{where}: spare {fields[0]} is taken twice")
+                if name != fields[0]:
+                    self.renamed[fields[0]] = name
+                self.spares.append({"spare": fields[0], "name": name, "pins": pins, "where": where})
+            elif keyword == "pin" and len(fields) == 3:
+                net = fields[2].removeprefix("new:")
+                if not net:
+                    raise PlanError(f"{where}: no net for pin {fields[1]} of {fields[0]}")
+                self.moves.append({"instance": fields[0], "pin": fields[1], "net": net, "where": where})
+            elif keyword == "scan" and len(fields) >= 2:
+                leg = []
+                for field in fields[1:]:
+                    instance, _, pin = field.rpartition("/")
+                    if not instance or not re.fullmatch(r"\w+", pin):
+                        raise PlanError(f"{where}: bad leg pin '{field}'")
+                    leg.append((unescape(instance), pin))
+                if fields[0] in self.legs:
+                    raise PlanError(f"{where}: a second scan leg for {fields[0]}")
+                self.legs[fields[0]] = leg
+            else:
+                raise PlanError(f"{where}: cannot read '{line.strip()}'")
+
+
+# Gate functions on a scan leg, by family
+GATES = {
+    "BUF": lambda v: v["A"],
+    "HB": lambda v: v["A"],
+    "INV": lambda v: 1 - v["A"],
+    "AND2": lambda v: v["A"] & v["B"],
+    "OR2": lambda v: v["A"] | v["B"],
+    "NAND2": lambda v: 1 - (v["A"] & v["B"]),
+    "NOR2": lambda v: 1 - (v["A"] | v["B"]),
+    "XOR2": lambda v: v["A"] ^ v["B"],
+    "XNOR2": lambda v: 1 - (v["A"] ^ v["B"]),
+    "AOI21": lambda v: 1 - ((v["A1"] & v["A2"]) | v["B"]),
+    "OAI21": lambda v: 1 - ((v["A1"] | v["A2"]) & v["B"]),
+}
+
+
+def gate_family(cell):
+    match = re.match(r"HB|[A-Z]+\d*", cell_kind(cell))
+    return match.group(0) if match else ""
+
+
+def held_value(design, module, net):
+    """Value of a net in shift mode if scan_en, scan_mode or a tie sets it, else None."""
+    inverted = 0
+    seen = set()
+    while net not in seen:
+        seen.add(net)
+        if net in ("1'b0", "1'b1"):
+            return int(net[-1]) ^ inverted
+        driver = design.driver(module, net)
+        if driver is None:
+            return None
+        if driver[0] == "port":
+            return 1 ^ inverted if driver[1] in ("scan_en", "scan_mode") else None
+        kind = cell_kind(driver[0].cell)
+        if kind.startswith("TIELO"):
+            return inverted
+        if kind.startswith("TIEHI"):
+            return 1 ^ inverted
+        if re.match(r"(BUF|HB|INV|assign$)", kind) and pin_bit(driver[0], "A") is not None:
+            inverted ^= kind.startswith("INV")
+            net = pin_bit(driver[0], "A")
+            continue
+        return None
+    return None
+
+
+def gate_inversion(design, module, gate, pin):
+    """Inversion from one input of a gate to its output with scan_en high; raises if the input does not steer it."""
+    function = GATES.get(gate_family(gate.cell))
+    if function is None:
+        raise ValueError(f"{gate.name} is a {gate.cell}, whose function the walk does not know")
+    inputs = [name for name in gate.pins if not design.is_output(gate.cell, name)]
+    if pin not in inputs:
+        raise ValueError(f"{gate.name} has no input {pin}")
+    fixed = {name: held_value(design, module, pin_bit(gate, name)) for name in inputs if name != pin}
+    free = [name for name, value in fixed.items() if value is None]
+    results = set()
+    for combination in range(1 << len(free)):
+        values = dict(fixed)
+        values.update({name: (combination >> position) & 1 for position, name in enumerate(free)})
+        results.add((function(dict(values, **{pin: 0})), function(dict(values, **{pin: 1}))))
+    low, high = results.pop() if len(results) == 1 else (0, 0)
+    if low == high:
+        held = ", ".join(f"{name}={value}" for name, value in sorted(fixed.items()) if value is not None)
+        raise ValueError(f"{gate.name}/{pin} does not steer {gate.name} in shift mode ({held or 'no input held'})")
+    return low
+
+
+def follow_leg(design, module, flop, leg):
+    """Check a scan leg from its last listed pin up to the flop's D; returns its inversion."""
+    inverted = 0
+    for position in range(len(leg) - 1, -1, -1):
+        name, pin = leg[position]
+        gate = module.instances[name]
+        outputs = [bits[0] for output, bits in gate.pins.items() if design.is_output(gate.cell, output) and bits]
+        target, target_pin = flop, "D"
+        if position:
+            target, target_pin = module.instances[leg[position - 1][0]], leg[position - 1][1]
+        if pin_bit(target, target_pin) is None or pin_bit(target, target_pin) not in outputs:
+            raise ValueError(f"{target.name}/{target_pin} is not driven by {name}")
+        inverted ^= gate_inversion(design, module, gate, pin)
+    return inverted
+
+
+def attach_plan(design, module, plan):
+    """Hang a plan's scan legs on a module, keyed by the pin where each leg starts."""
+    for flop, leg in plan.legs.items():
+        for name in [flop] + [instance for instance, _ in leg]:
+            if name not in module.instances:
+                raise PlanError(f"the plan's scan leg of {flop} names {name}, which {module.name} lacks")
+        if "D" not in module.instances[flop].pins or not {"Q", "QN"} & set(module.instances[flop].pins):
+            raise PlanError(f"{flop} of {module.name} is no flop with D and Q or QN")
+        design.legs.setdefault(module.name, {})[leg[-1]] = flop
+    design.plans[module.name] = plan
+
+
 def describe_sink(sink):
     kind, target, _ = sink
     if kind == "port":
         return target
     if kind == "partition":
         return f"{target[0].name}/scan_in[{target[1]}]"
+    if kind == "leg":
+        return f"the scan leg of {target.name}"
     return target.name
 
 
@@ -294,14 +481,19 @@ def walk_chain(design, module, chain, cache):
             if target != f"scan_out[{chain}]":
                 raise broken(f"ends at {target}")
             break
-        if kind == "flop":
+        if kind == "leg":
+            try:
+                inverted ^= follow_leg(design, module, target, design.plans[module.name].legs[target.name])
+            except ValueError as error:
+                raise broken(f"is cut in the scan leg of {target.name} after {length} flops: {error}")
+        if kind in ("flop", "leg"):
             if target.name in visited:
                 raise broken(f"loops at {target.name}")
             visited.add(target.name)
             flops.append(target.name)
             length += 1
-            inverted ^= 1
-            net = pin_bit(target, "QN")
+            inverted ^= "QN" in target.pins
+            net = pin_bit(target, "QN" if "QN" in target.pins else "Q")
         elif kind == "latch":
             latches += 1
             net = pin_bit(target, "Q")
@@ -377,9 +569,12 @@ def check_structure(design, top, partition_order):
                 for flop in result["flops"]:
                     owners.setdefault(flop, []).append(chain)
         flops = [i.name for i in module.instances.values() if cell_kind(i.cell).startswith("SDFH")]
+        behind_legs = list(design.legs.get(name, {}).values())
+        flops += behind_legs
         missing = [flop for flop in flops if flop not in owners]
         shared = [flop for flop, chains_on in owners.items() if len(chains_on) > 1]
-        say(f"  {name}: {len(flops)} scan flops, {len(missing)} on no chain, {len(shared)} on two chains")
+        legs = f" ({len(behind_legs)} behind scan legs)" if behind_legs else ""
+        say(f"  {name}: {len(flops)} scan flops{legs}, {len(missing)} on no chain, {len(shared)} on two chains")
         if missing:
             problems.append(f"{len(missing)} scan flops of {name} are on no chain, such as {missing[0]}")
         if shared:
@@ -444,6 +639,25 @@ def plant_fault(text, design, top, chains, kind):
     for start, end, replacement in sorted(edits, reverse=True):
         text = text[:start] + replacement + text[end:]
     return text, note, planted
+
+
+def plant_leg_fault(text, design, module):
+    """Move the first pin of a scan leg to a tie net in a copy of a netlist; returns the text, a note and the chain."""
+    (name, pin), flop = next(iter(design.legs[module.name].items()))
+    gate = module.instances[name]
+
+    # Prefer a tie cell of the gate's own spare cluster
+    cluster = re.match(r"spare_(.*)_[a-z]+\d*_\d+$", name)
+    ties = sorted((not (cluster and tie.name.startswith(f"spare_tie_{cluster.group(1)}_")), tie.name)
+                  for tie in module.instances.values() if cell_kind(tie.cell).startswith("TIELO"))
+    if not ties:
+        raise ValueError(f"{module.name} has no tie cell to cut the scan leg of {flop} with")
+    tie_net = pin_bit(module.instances[ties[0][1]], "L")
+    start, end, replacement = replace_pin(text, gate, pin, tie_net)
+    text = text[:start] + replacement + text[end:]
+    planted = {chain for chain in range(CHAINS)
+               if flop in walk_chain(design, module, chain, {})["flops"]}
+    return text, f"{name}/{pin} of the scan leg of {flop} moved to tie net {tie_net}", planted
 
 
 def write_cell_models(model_dir, own_models, out_dir):
@@ -529,12 +743,16 @@ def main():
     parser.add_argument("--own-models", default=str(ROOT / "tb/models"))
     parser.add_argument("--out", required=True, help="build folder of this run")
     parser.add_argument("--simulate", required=True, help="simulator command, with {files} for the file list")
-    parser.add_argument("--plant", choices=["swap", "swap-partition", "cut", "enable"],
+    parser.add_argument("--plan", nargs="+", default=[], help="metal ECO plan of the level")
+    parser.add_argument("--lane-plan", nargs="+", default=[], help="metal ECO plan of chroma_lane, for the top")
+    parser.add_argument("--plant", choices=["swap", "swap-partition", "cut", "enable", "leg"],
                         help="check a faulty copy of the netlist, and pass only if the check catches the fault")
     parser.add_argument("--timeout", type=int, default=7200, help="seconds allowed for the simulation")
     args = parser.parse_args()
     if args.level == "stage" and not args.lane_netlist:
         parser.error("the top needs --lane-netlist")
+    if args.level == "lane" and args.lane_plan:
+        parser.error("give the partition's plan as --plan")
 
     out_dir = Path(args.out).resolve()
     out_dir.mkdir(parents=True, exist_ok=True)
@@ -545,36 +763,66 @@ def main():
     # Read the netlists
     netlists = [Path(args.netlist)] + ([Path(args.lane_netlist)] if args.level == "stage" else [])
     modules = {}
-    top_text = None
-    for netlist in netlists:
+    sources = {}
+    for position, netlist in enumerate(netlists):
         if not netlist.is_file():
             say(f"FAIL: no netlist {netlist}")
             return 1
         say(f"Reading {netlist}")
         found, text = read_netlist(netlist)
-        if top in found:
-            top_text = text
+        sources.update((name, (position, text)) for name in found)
         modules.update(found)
     if top not in modules or "chroma_lane" not in modules:
         say(f"FAIL: the netlists lack {top} or chroma_lane")
         return 1
     outputs = cell_outputs(args.cell_models, args.own_models)
-    design = Design(modules, outputs)
 
-    # Plant a fault in a copy of the top's netlist
+    # Read the metal ECO plans
+    plan_files = {top: args.plan, "chroma_lane": args.lane_plan} if args.level == "stage" else {top: args.plan}
+    try:
+        plans = {name: Plan(paths) for name, paths in plan_files.items()}
+    except PlanError as error:
+        say(f"FAIL: {error}")
+        return 1
+    for name, plan in plans.items():
+        for path in plan.paths:
+            say(f"Plan of {name}: {path}, {len(plan.spares)} spares, {len(plan.moves)} pins moved, "
+                f"{len(plan.legs)} scan legs")
+
+    def build():
+        built = Design(modules, outputs)
+        for name, plan in plans.items():
+            attach_plan(built, modules[name], plan)
+        return built
+
+    try:
+        design = build()
+    except PlanError as error:
+        say(f"FAIL: {error}")
+        return 1
+
+    # Plant a fault in a copy of the netlist that holds it
     planted = set()
     if args.plant:
         chains, problems = check_structure(design, top, order)
         if problems:
             say("FAIL: the netlist is faulty before a fault is planted")
             return 1
-        faulty_text, note, planted = plant_fault(top_text, design, top, chains, args.plant)
-        faulty = out_dir / f"{top}_faulty.v"
+        target = top
+        if args.plant == "leg":
+            target = next((name for name in (top, "chroma_lane") if design.legs.get(name)), None)
+            if target is None:
+                say("FAIL: no plan gives a scan leg to cut")
+                return 1
+            faulty_text, note, planted = plant_leg_fault(sources[target][1], design, modules[target])
+        else:
+            faulty_text, note, planted = plant_fault(sources[top][1], design, top, chains, args.plant)
+        faulty = out_dir / f"{target}_faulty.v"
         faulty.write_text(faulty_text)
         say(f"Planted fault: {note}, in {faulty}")
-        netlists[0] = faulty
+        netlists[sources[target][0]] = faulty
         modules.update(read_netlist(faulty)[0])
-        design = Design(modules, outputs)
+        design = build()
 
     # Walk the chains
     say(f"Walking the chains of {netlists[0]}")

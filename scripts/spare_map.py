@@ -11,6 +11,7 @@ from pathlib import Path
 
 import layout_db as db
 from layout_db import MapError
+from scan_shift import Plan
 
 ROOT = Path(__file__).resolve().parent.parent
 PARTITION = "chroma_lane"
@@ -48,12 +49,16 @@ def centre(component, masters):
 
 # Spares of one level
 
-def read_level(label, netlist_path, def_path, top, masters, tie_fanout, submodules=()):
+def read_level(label, netlist_path, def_path, top, masters, tie_fanout, plan, submodules=()):
     say(f"Reading {netlist_path}")
     netlist = db.Netlist(netlist_path, top, masters, submodules)
     say(f"Reading {def_path}")
     layout = db.read_def(def_path)
     components = layout["components"]
+    original = {new: old for old, new in plan.renamed.items()}
+
+    def instance_of(spare):
+        return plan.renamed.get(spare, spare)
 
     # Sort the placed cells
     spares = {}
@@ -61,6 +66,7 @@ def read_level(label, netlist_path, def_path, top, masters, tie_fanout, submodul
     cells = []
     blocks = []
     for name, component in components.items():
+        name = original.get(name, name)
         if component.origin is None:
             if name.startswith("spare_"):
                 raise MapError(f"{label}: spare {name} is not placed")
@@ -86,25 +92,45 @@ def read_level(label, netlist_path, def_path, top, masters, tie_fanout, submodul
         raise MapError(f"{label}: {def_path} holds no spare cells")
     say(f"  {len(spares)} spares, {len(ties)} tie cells, {len(cells)} other standard cells, {len(blocks)} blocks")
 
-    # Check the connections: every input from a spare tie cell, every output open
+    # Check the connections: every input from a spare tie cell, every output open, but for the pins the plan uses
     for name in list(spares) + list(ties):
-        if name not in netlist.instances:
-            raise MapError(f"{label}: spare {name} is in the DEF but not in {netlist_path}")
-        if netlist.cell(name) != components[name].master:
-            raise MapError(f"{label}: {name} is {netlist.cell(name)} in the netlist, {components[name].master} in the DEF")
+        instance = instance_of(name)
+        master = (spares.get(name) or ties[name]).master
+        if instance not in netlist.instances:
+            raise MapError(f"{label}: spare {instance} is in the DEF but not in {netlist_path}")
+        if netlist.cell(instance) != master:
+            raise MapError(f"{label}: {instance} is {netlist.cell(instance)} in the netlist, {master} in the DEF")
     in_netlist = {name for name in netlist.instances if name.startswith("spare_")}
     if in_netlist - set(spares) - set(ties):
         raise MapError(f"{label}: {sorted(in_netlist - set(spares) - set(ties))[0]} is in the netlist but not placed")
+    taken = {item["spare"]: item for item in plan.spares}
+    strangers = sorted(set(taken) - set(spares))
+    if strangers:
+        raise MapError(f"{label}: the plan takes {strangers[0]}, which is no spare of the {label}")
     fed = Counter()
+    used = {}
     for name in spares:
-        cell = netlist.cell(name)
+        instance = instance_of(name)
+        cell = netlist.cell(instance)
         if db.SCAN_FLOP.match(cell):
             raise MapError(f"{label}: spare {name} is a scan flop ({cell})")
         master = masters[cell]
+        planned = taken.get(name, {"pins": {}})["pins"]
+        if set(planned) - set(master.pins):
+            raise MapError(f"{label}: the plan connects pin {sorted(set(planned) - set(master.pins))[0]} of {name}, "
+                           f"which {cell} lacks")
+        drives = []
         for pin, lef_pin in master.pins.items():
             if lef_pin.use in ("POWER", "GROUND"):
                 continue
-            net = netlist.net(name, pin)
+            net = netlist.net(instance, pin)
+            if pin in planned:
+                if net != planned[pin]:
+                    raise MapError(f"{label}: pin {pin} of {instance} is on net {net or 'none'}, "
+                                   f"but the plan puts it on {planned[pin]}")
+                if lef_pin.direction == "OUTPUT":
+                    drives.append(net)
+                continue
             if lef_pin.direction == "OUTPUT":
                 if net and netlist.loads.get(net):
                     raise MapError(f"{label}: output {pin} of spare {name} drives {netlist.loads[net][0][0]}")
@@ -115,15 +141,32 @@ def read_level(label, netlist_path, def_path, top, masters, tie_fanout, submodul
             if cluster_of(driver[0]) != cluster_of(name):
                 raise MapError(f"{label}: input {pin} of spare {name} is tied from cluster {cluster_of(driver[0])}")
             fed[driver[0]] += 1
+        if name in taken:
+            used[name] = {"instance": instance, "drives": drives, "where": taken[name]["where"]}
+    for move in plan.moves:
+        if move["instance"] not in netlist.instances:
+            raise MapError(f"{label}: the plan moves a pin of {move['instance']}, which the netlist lacks")
+        net = netlist.net(move["instance"], move["pin"])
+        if net != move["net"]:
+            raise MapError(f"{label}: pin {move['pin']} of {move['instance']} is on net {net or 'none'}, "
+                           f"but the plan moves it to {move['net']}")
+        driver = netlist.driver.get(move["net"])
+        if driver and driver[0] in ties:
+            fed[driver[0]] += 1
+
+    # A tie cell may be left without load where the plan took every spare input that it fed
+    in_use = {cluster_of(name) for name in used}
     for name in ties:
         loads = sum(len(netlist.loads.get(net, [])) for net in netlist.pins[name].values())
         if loads > tie_fanout:
             raise MapError(f"{label}: tie cell {name} feeds {loads} inputs, over the limit of {tie_fanout}")
-        if loads == 0:
+        if loads == 0 and cluster_of(name) not in in_use:
             raise MapError(f"{label}: tie cell {name} feeds nothing")
         others = loads - fed[name]
         if others:
             raise MapError(f"{label}: tie cell {name} feeds {others} inputs that are no spare's")
+    if used:
+        say(f"  {len(used)} spares used by the plan, {len(plan.moves)} pins moved")
 
     # Gather the clusters
     clusters = defaultdict(list)
@@ -135,7 +178,7 @@ def read_level(label, netlist_path, def_path, top, masters, tie_fanout, submodul
         ys = [point[1] for point in points]
         middles[cluster] = ((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2)
     return {"label": label, "die": layout["die"], "spares": spares, "ties": ties, "cells": cells,
-            "blocks": blocks, "clusters": middles, "netlist": netlist}
+            "blocks": blocks, "clusters": middles, "netlist": netlist, "used": used}
 
 
 # Strips of a level
@@ -229,6 +272,9 @@ def document(levels, reaches, tie_fanout):
     lane, top = levels
     lines = []
     total = {level["label"]: len(level["spares"]) for level in levels}
+    in_use = any(level["used"] for level in levels)
+    taken = (" The spares that the metal ECO uses are listed below with the nets that they now drive. Their pins "
+             "that the ECO leaves alone stay tied.") if in_use else ""
     lines += [
         f"Spare cells are added to both routed levels by an ECO, in free sites and with every start cell left "
         f"where it stands. The partition ``{PARTITION}`` holds "
@@ -240,7 +286,7 @@ def document(levels, reaches, tie_fanout):
         "",
         f"Every input of a spare is tied low by a tie cell of its own cluster, which feeds at most {tie_fanout} "
         f"inputs, and every output is left open. Spare flops are plain flops on no scan chain, with clock and data "
-        f"tied. To use a spare, you cut its input from the tie net and connect the new nets in metal.",
+        f"tied. To use a spare, you cut its input from the tie net and connect the new nets in metal.{taken}",
         "",
         "Count",
         "-----",
@@ -256,6 +302,35 @@ def document(levels, reaches, tie_fanout):
     rows.append(["spares without tie cells", total["partition"], total["top"], 6 * total["partition"] + total["top"]])
     lines += table(["cell", "partition", "top", "block"], rows)
     lines += ["", "The block column counts the six partitions and the top together.", ""]
+
+    # Spares taken by the metal ECO
+    if in_use:
+        lines += ["Spares used by the metal ECO", "----------------------------", "",
+                  f"The metal ECO uses {len(lane['used'])} spares of the partition, in each of its six copies, and "
+                  f"{len(top['used']) or 'none'} of the top. A spare keeps its place and cell and takes the instance name "
+                  f"that the ECO plan gives it. A spare flop that the ECO puts on a scan chain is listed in the "
+                  f"test map (Test map, Scan legs).", ""]
+        rows = []
+        for level in levels:
+            for name, item in sorted(level["used"].items(), key=lambda entry: (cluster_of(entry[0]), entry[0])):
+                rows.append([level["label"], f"``{name}``", f"``{level['spares'][name].master}``", cluster_of(name),
+                             f"``{item['instance']}``" if item["instance"] != name else "not renamed",
+                             ", ".join(f"``{net}``" for net in item["drives"]) or "nothing"])
+        lines += table(["level", "spare", "cell", "cluster", "instance", "drives"], rows)
+        lines += ["", "Spares left", "~~~~~~~~~~~", "",
+                  "The table counts the spares that the metal ECO leaves free, by cell and level. The block column "
+                  "again counts the six partitions and the top together.", ""]
+        rows = []
+        spare_kinds = sorted({component.master for level in levels for component in level["spares"].values()})
+        for kind in spare_kinds + [None]:
+            figures = []
+            for level in levels:
+                names = [name for name, component in level["spares"].items() if kind in (None, component.master)]
+                taken = sum(1 for name in names if name in level["used"])
+                figures += [taken, len(names) - taken]
+            rows.append([f"``{kind}``" if kind else "all spares"] + figures + [6 * figures[1] + figures[3]])
+        lines += table(["cell", "partition used", "partition left", "top used", "top left", "block left"], rows)
+        lines += [""]
 
     lines += ["Reach", "-----", "",
               "Distances are straight lines in um from the centre of a standard cell to the centre of the nearest "
@@ -284,7 +359,10 @@ def document(levels, reaches, tie_fanout):
             component = level["spares"].get(name) or level["ties"][name]
             rows.append([f"``{name}``", f"``{component.master}``", cluster_of(name), um(component.origin[0]),
                          um(component.origin[1]), component.orient])
-        lines += table(["instance", "cell", "cluster", "x", "y", "orient"], rows)
+            if in_use:
+                item = level["used"].get(name)
+                rows[-1].append(("drives " + ", ".join(f"``{net}``" for net in item["drives"])) if item else "")
+        lines += table(["instance", "cell", "cluster", "x", "y", "orient"] + (["metal ECO"] if in_use else []), rows)
         lines += [""]
     return lines
 
@@ -305,8 +383,13 @@ def build(args):
     masters = db.read_lef(args.cell_lefs + [args.lane_lef])
     if PARTITION not in masters:
         raise MapError(f"{args.lane_lef} has no macro {PARTITION}")
-    lane = read_level("partition", args.lane_netlist, args.lane_def, PARTITION, masters, args.tie_fanout)
-    top = read_level("top", args.stage_netlist, args.stage_def, TOP, masters, args.tie_fanout, [lane["netlist"]])
+    lane_plan = Plan(args.lane_plan)
+    top_plan = Plan(args.stage_plan)
+    for path in args.lane_plan + args.stage_plan:
+        say(f"Reading {path}")
+    lane = read_level("partition", args.lane_netlist, args.lane_def, PARTITION, masters, args.tie_fanout, lane_plan)
+    top = read_level("top", args.stage_netlist, args.stage_def, TOP, masters, args.tie_fanout, top_plan,
+                     [lane["netlist"]])
     levels = (lane, top)
     reaches = []
     for level in levels:
@@ -328,6 +411,8 @@ def main():
     parser.add_argument("--lane-lef", required=True)
     parser.add_argument("--cell-lefs", nargs="+", required=True, help="cell and macro LEFs")
     parser.add_argument("--tie-fanout", type=int, default=8)
+    parser.add_argument("--stage-plan", nargs="+", default=[], help="metal ECO plan of the top")
+    parser.add_argument("--lane-plan", nargs="+", default=[], help="metal ECO plan of the partition")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     try:
@@ -337,6 +422,7 @@ def main():
         say(f"spare map: nothing written to {args.out}")
         return 1
     inputs = [args.stage_netlist, args.stage_def, args.lane_netlist, args.lane_def, args.lane_lef]
+    inputs += args.stage_plan + args.lane_plan
     write_document(args.out, inputs, content)
     say(f"spare map: wrote {args.out}")
     return 0

@@ -10,6 +10,7 @@ from pathlib import Path
 
 import layout_db as db
 from layout_db import MapError
+from scan_shift import Plan
 
 ROOT = Path(__file__).resolve().parent.parent
 PARTITION = "chroma_lane"
@@ -197,7 +198,7 @@ def clock_root(netlist, net):
 
 
 class Design:
-    def __init__(self, top, lane, top_def, lane_def, masters):
+    def __init__(self, top, lane, top_def, lane_def, masters, top_plan, lane_plan):
         self.top = top
         self.lane = lane
         self.top_def = top_def
@@ -205,6 +206,27 @@ class Design:
         self.masters = masters
         self.frames = {}
         self.lane_chains = {}
+        self.legs = {"": top_plan.legs, PARTITION: lane_plan.legs}
+        for level, netlist in (("", top), (PARTITION, lane)):
+            for flop, leg in self.legs[level].items():
+                for name in [flop] + [gate for gate, _ in leg]:
+                    if name not in netlist.instances:
+                        raise MapError(f"the plan's scan leg of {flop} names {name}, which "
+                                       f"{netlist.module.name} lacks")
+
+    def follow_leg(self, netlist, flop, leg, chain):
+        """Net at the start of a scan leg, found from the flop's D back through the listed gate pins."""
+        net = netlist.net(flop, "D")
+        for gate, pin in leg:
+            driver = netlist.driver.get(net) if net else None
+            if driver is None or driver[0] != gate:
+                source = "nothing" if driver is None else driver[0] or f"port {driver[1]}"
+                raise MapError(f"chain {chain} is cut in the scan leg of {flop}: net {net} is driven by "
+                               f"{source}, not by {gate}")
+            net = netlist.net(gate, pin)
+            if net is None:
+                raise MapError(f"chain {chain} is cut in the scan leg of {flop} at the open pin {gate}/{pin}")
+        return net
 
     def clock(self, level, instance):
         """Root port, clock gates and the tree that clocks an instance."""
@@ -244,11 +266,17 @@ class Design:
                 raise MapError(f"chain {chain} loops at {instance}")
             visited.add(instance)
             family = netlist.family(instance)
+            legs = self.legs[PARTITION if netlist is self.lane else ""]
             if family in ("buffer", "inverter"):
                 net = netlist.net(instance, "A")
             elif family == "scan flop" and pin in ("Q", "QN"):
                 stages.append({"kind": "flop", "level": level, "name": instance})
                 net = netlist.net(instance, "SI")
+            elif family == "flop" and instance in legs and pin in ("Q", "QN"):
+                stages.append({"kind": "flop", "level": level, "name": instance, "leg": True})
+                net = self.follow_leg(netlist, instance, legs[instance], chain)
+            elif family == "tie":
+                raise MapError(f"chain {chain} is cut: net {where} is tied by {instance}")
             elif family == "latch" and pin == "Q":
                 stages.append({"kind": "latch", "level": level, "name": instance})
                 net = netlist.net(instance, "D")
@@ -372,6 +400,8 @@ def main():
     parser.add_argument("--lane-lef", required=True)
     parser.add_argument("--cell-lefs", nargs="+", required=True, help="cell and macro LEFs")
     parser.add_argument("--interface", default=str(ROOT / "doc/interface.rst"))
+    parser.add_argument("--stage-plan", nargs="+", default=[], help="metal ECO plan of the top")
+    parser.add_argument("--lane-plan", nargs="+", default=[], help="metal ECO plan of the partition")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     try:
@@ -381,6 +411,7 @@ def main():
         say(f"test map: nothing written to {args.out}")
         return 1
     inputs = [args.stage_netlist, args.stage_def, args.lane_netlist, args.lane_def, args.lane_lef, args.interface]
+    inputs += args.stage_plan + args.lane_plan
     write_document(args.out, inputs, content)
     say(f"test map: wrote {args.out}")
     return 0
@@ -399,7 +430,11 @@ def build(args):
     lane_def = db.read_def(args.lane_def)
     say(f"Reading {args.stage_def}")
     top_def = db.read_def(args.stage_def)
-    design = Design(top, lane, top_def, lane_def, masters)
+    top_plan = Plan(args.stage_plan)
+    lane_plan = Plan(args.lane_plan)
+    for path in args.stage_plan + args.lane_plan:
+        say(f"Reading {path}")
+    design = Design(top, lane, top_def, lane_def, masters, top_plan, lane_plan)
 
     # Place the partitions
     say("Placing the partitions")
@@ -463,6 +498,8 @@ def build(args):
     scan_flops = {("", name) for name in top.instances if top.family(name) == "scan flop"}
     scan_flops |= {(part, name) for part in partitions for name in lane.instances
                    if lane.family(name) == "scan flop"}
+    scan_flops |= {("", name) for name in top_plan.legs}
+    scan_flops |= {(part, name) for part in partitions for name in lane_plan.legs}
     chained = Counter()
     for chain in chains:
         chained.update((stage["level"], stage["name"]) for stage in chain["flat"] if stage["kind"] == "flop")
@@ -554,6 +591,26 @@ def document(args, design, partitions, lanes, slots, ring, flags, registers, mac
                          place, part, f"{segment['flops']:,}", len(segment["latches"])])
             first = False
     lines += db_table(["input", "output", "flops", "segment", "chain", "flops", "latches"], rows)
+
+    # Spare flops behind scan legs
+    rows = []
+    for level, legs in design.legs.items():
+        for flop, leg in sorted(legs.items()):
+            if level:
+                found = [index for index, (stages, _) in design.lane_chains.items()
+                         if any(stage["name"] == flop for stage in stages)]
+            else:
+                found = [chain["index"] for chain in chains
+                         if any(stage["name"] == flop and not stage["level"] for stage in chain["flat"])]
+            rows.append([f"``{level or TOP}``", f"``{flop}``", ", ".join(str(index) for index in found),
+                         ", ".join(f"``{gate}/{pin}``" for gate, pin in leg)])
+    if rows:
+        lines += ["", "Scan legs", "~~~~~~~~~", "",
+                  "A spare flop that the metal ECO puts on a chain has no scan input. Its scan leg is a "
+                  "multiplexer of spare gates on ``scan_en``, which the trace follows from the flop's ``D`` "
+                  "through the gate inputs that the ECO plan lists, from ``D`` backwards. Such a flop counts on "
+                  "its chain like a scan flop, once in each partition copy for a flop of the partition.", ""]
+        lines += db_table(["level", "flop", "chain", "scan leg"], rows)
 
     lines += ["", "Lockup latches", "~~~~~~~~~~~~~~", "",
               "Each latch is listed with the clock at its own pin and the clocks of the scan stages before and "
