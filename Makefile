@@ -1053,6 +1053,147 @@ $(STAGE_ECO)/final.gds: $(STAGE_ECO)/spares.hash $(STAGE_ECO)/function.odb $(LAN
 	cp $(STAGE_ECO_RESULTS)/6_final.gds $@
 
 # ---------------------------------------------------------------------------
+# Release 1.3: metal-only ECOs on the routed layouts of release 1.2.  The new
+# logic is built from release 1.2's spare cells; no cell is added, removed,
+# resized or moved, and only the new connections are routed.
+
+METAL_PATCH := eco/metal.patch
+METAL_SRC   := $(BUILD)/metal/src
+
+.PHONY: metal-source lane-metal-synth stage-metal-synth
+
+# Copy of the RTL, model and bench with release 1.2's patch and then release 1.3's
+metal-source: $(METAL_SRC)/applied
+
+$(METAL_SRC)/patch.hash: FORCE
+	$(call content_hash,$@,$(ECO_PATCH) $(METAL_PATCH) $(shell git ls-files rtl model tb 2>/dev/null || find rtl model tb -type f),)
+
+$(METAL_SRC)/applied: $(METAL_SRC)/patch.hash
+	@echo "Patched copy of the RTL, model and bench in $(METAL_SRC)"
+	@rm -rf $(METAL_SRC)/rtl $(METAL_SRC)/model $(METAL_SRC)/tb
+	cp -r rtl model tb $(METAL_SRC)/
+	cd $(METAL_SRC) && patch -p1 --no-backup-if-mismatch --quiet < $(abspath $(ECO_PATCH))
+	cd $(METAL_SRC) && patch -p1 --no-backup-if-mismatch --quiet < $(abspath $(METAL_PATCH))
+	touch $@
+
+LANE_METAL         := $(BUILD)/chroma_lane_metal
+STAGE_METAL        := $(BUILD)/chroma_stage_metal
+LANE_METAL_RESULTS  := $(LANE)/results/asap7/chroma_lane/metal
+STAGE_METAL_RESULTS := $(STAGE)/results/asap7/chroma_stage/metal
+METAL_LANE_RTL      = $(patsubst rtl/%,$(METAL_SRC)/rtl/%,$(LANE_RTL))
+METAL_STAGE_RTL     = $(patsubst rtl/%,$(METAL_SRC)/rtl/%,$(STAGE_RTL))
+
+# Synthesis of each patched level, with the settings of the frozen one
+lane-metal-synth: $(LANE_METAL)/synth.v
+stage-metal-synth: $(STAGE_METAL)/synth.v
+
+$(LANE_METAL)/synth.hash: $(METAL_SRC)/applied FORCE
+	$(call content_hash,$@,$(METAL_LANE_RTL) $(LANE_SDC) $(SYNTH_SCRIPT),$(notdir $(CELL_LIBS) $(MACRO_LIBS)) $(DONT_USE) $(SYNTHESIZE) $(SYNTH_EFFORT))
+
+$(LANE_METAL)/synth.v: $(LANE_METAL)/synth.hash
+	@echo "Synthesis of the patched chroma_lane"
+	@rm -rf $(LANE_METAL)/stages
+	@SYNTH_TOP=chroma_lane SYNTH_OUT=$@ SYNTH_THREADS=$(THREADS) \
+	SYNTH_LIBS="$(CELL_LIBS) $(MACRO_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" \
+	SYNTH_RTL="$(METAL_LANE_RTL)" SYNTH_SDC=$(LANE_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_STAGES=$(LANE_METAL)/stages \
+	$(SYNTHESIZE) > $(LANE_METAL)/synth.log 2>&1 || { tail -20 $(LANE_METAL)/synth.log; exit 1; }
+	@grep -E "^cells|^area|worst slack" $(LANE_METAL)/synth.log || true
+
+$(STAGE_METAL)/synth.hash: $(METAL_SRC)/applied FORCE
+	$(call content_hash,$@,$(METAL_STAGE_RTL) $(STAGE_SDC) $(SYNTH_SCRIPT),$(notdir $(CELL_LIBS) $(MACRO_LIBS)) $(DONT_USE) $(SYNTHESIZE) $(SYNTH_EFFORT))
+
+$(STAGE_METAL)/synth.v: $(STAGE_METAL)/synth.hash
+	@echo "Synthesis of the patched chroma_stage"
+	@rm -rf $(STAGE_METAL)/stages
+	@SYNTH_TOP=chroma_stage SYNTH_OUT=$@ SYNTH_THREADS=$(THREADS) \
+	SYNTH_LIBS="$(CELL_LIBS) $(MACRO_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_BLACKBOXES=chroma_lane \
+	SYNTH_RTL="$(METAL_STAGE_RTL)" SYNTH_SDC=$(STAGE_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_STAGES=$(STAGE_METAL)/stages \
+	$(SYNTHESIZE) > $(STAGE_METAL)/synth.log 2>&1 || { tail -20 $(STAGE_METAL)/synth.log; exit 1; }
+	@grep -E "^cells|^area|worst slack" $(STAGE_METAL)/synth.log || true
+
+# The metal ECO of a level: rewire the spares by the plan in one session,
+# route only the new connections in a scratch session that holds every other
+# net as special wiring, splice that wiring into the patched DEF, and finish
+# with the stock report and stream steps.  $(1) level, $(2) plan, $(3) start
+# database, $(4) results, $(5) LEFs, $(6) signal layers, $(7) clock layers
+METAL_FILES = flow/common/eco_metal.tcl flow/common/eco_metal_route.tcl flow/common/eco_metal_finish.tcl scripts/def_splice.py
+define metal_eco
+	@mkdir -p $(BUILD)/$(1)_metal $(4)
+	@echo "Metal ECO of $(1)"
+	METAL_DB=$(3) METAL_PLAN=$(2) METAL_REPORT=$(BUILD)/$(1)_metal/metal.txt METAL_ROUTES=$(BUILD)/$(1)_metal/routes.txt \
+	METAL_OUT_DB=$(BUILD)/$(1)_metal/patched.odb METAL_OUT_DEF=$(BUILD)/$(1)_metal/patched.def \
+	  $(PNR) flow/common/eco_metal.tcl > $(BUILD)/$(1)_metal/metal.log 2>&1 || { tail -20 $(BUILD)/$(1)_metal/metal.log; exit 1; }
+	@grep "^metal:" $(BUILD)/$(1)_metal/metal.txt
+	METAL_LEFS="$(5)" METAL_DEF=$(BUILD)/$(1)_metal/patched.def METAL_ROUTES=$(BUILD)/$(1)_metal/routes.txt \
+	METAL_SIGNAL_LAYERS=$(6) METAL_CLOCK_LAYERS=$(7) METAL_LAYER_ADJUSTMENT=0.3 \
+	METAL_DRC=$(BUILD)/$(1)_metal/route_drc.rpt METAL_OUT_DEF=$(BUILD)/$(1)_metal/scratch.def \
+	  $(PNR) flow/common/eco_metal_route.tcl > $(BUILD)/$(1)_metal/route.log 2>&1 || { tail -20 $(BUILD)/$(1)_metal/route.log; exit 1; }
+	@grep -E "^metal:|Number of violations|Total wire length" $(BUILD)/$(1)_metal/route.log | tail -8
+	python3 scripts/def_splice.py --patched $(BUILD)/$(1)_metal/patched.def --scratch $(BUILD)/$(1)_metal/scratch.def \
+	  --routes $(BUILD)/$(1)_metal/routes.txt --out $(BUILD)/$(1)_metal/spliced.def
+	METAL_LEFS="$(5)" METAL_DEF=$(BUILD)/$(1)_metal/spliced.def METAL_ROUTES=$(BUILD)/$(1)_metal/routes.txt \
+	METAL_OUT_DB=$(4)/6_1_fill.odb \
+	  $(PNR) flow/common/eco_metal_finish.tcl > $(BUILD)/$(1)_metal/finish.log 2>&1 || { tail -20 $(BUILD)/$(1)_metal/finish.log; exit 1; }
+	@grep "^metal:" $(BUILD)/$(1)_metal/finish.log
+endef
+
+# New wiring stays on M2 to M4 in both levels, so that the change costs the masks of M1 to M4 and V1 to V3
+# only (doc/plan.rst, section Metal ECO)
+METAL_LAYERS := M2-M4
+
+LANE_METAL_PLAN  := eco/chroma_lane_metal.txt
+STAGE_METAL_PLAN := eco/chroma_stage_metal.txt
+
+.PHONY: lane-metal stage-metal metal-views
+
+lane-metal: $(LANE_METAL)/final.gds
+
+$(LANE_METAL)/metal.hash: FORCE
+	$(call content_hash,$@,$(LANE_METAL_PLAN) $(METAL_FILES),$(METAL_LAYERS))
+
+$(LANE_METAL)/final.gds: $(LANE_METAL)/metal.hash $(LANE_ECO)/final.gds
+	$(call metal_eco,chroma_lane,$(LANE_METAL_PLAN),$(LANE_ECO_RESULTS)/6_final.odb,$(LANE_METAL_RESULTS),$(LANE_LEFS),$(METAL_LAYERS),$(METAL_LAYERS))
+	for sdc in 5_route 6_1_fill 6_final; do cp $(LANE_RESULTS)/6_final.sdc $(LANE_METAL_RESULTS)/$$sdc.sdc; done
+	$(LANE_ORFS) FLOW_VARIANT=metal do-6_report do-gds
+	cp $(LANE_METAL_RESULTS)/6_final.def $(LANE_METAL)/final.def
+	cp $(LANE_METAL_RESULTS)/6_final.v $(LANE_METAL)/final.v
+	cp $(LANE_METAL_RESULTS)/6_final.gds $@
+
+LANE_METAL_VIEW_LEF  := $(LANE_METAL)/chroma_lane.lef
+LANE_METAL_VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(LANE_METAL)/chroma_lane_$(corner).lib)
+
+metal-views: $(LANE_METAL_VIEW_LEF) $(LANE_METAL_VIEW_LIBS)
+
+# One session a corner, as for release 1.2's partition.  The abstract must hold release 1.1's pins and
+# obstructions; the database read back from DEF lists the supply pins first.
+$(LANE_METAL_VIEW_LEF) $(LANE_METAL_VIEW_LIBS) &: $(LANE_METAL)/final.gds $(LANE_VIEW_SDC) $(LANE_VIEW_LEF) scripts/same_abstract.py
+	@echo "Views of the metal ECO'd chroma_lane"
+	@for corner in $(VIEW_CORNERS); do \
+	  case $$corner in SS) libs="$(call corner_libs,SS)";; TT) libs="$(call corner_libs,TT)";; FF) libs="$(call corner_libs,FF)";; esac; \
+	  VIEW_LIBS="$$libs $(MACRO_LIBS)" VIEW_DB=$(LANE_METAL_RESULTS)/6_final.odb VIEW_SDC=$(LANE_VIEW_SDC) VIEW_FROM=final \
+	  VIEW_LIBRARY=chroma_lane_$$corner VIEW_LIB=$(LANE_METAL)/chroma_lane_$$corner.lib VIEW_LEF=$(LANE_METAL_VIEW_LEF) \
+	    $(PNR) flow/common/write_views.tcl > $(LANE_METAL)/views_$$corner.log 2>&1 || { tail -20 $(LANE_METAL)/views_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/same_abstract.py $(LANE_VIEW_LEF) $(LANE_METAL_VIEW_LEF)
+
+stage-metal: $(STAGE_METAL)/final.gds
+
+$(STAGE_METAL)/metal.hash: FORCE
+	$(call content_hash,$@,$(STAGE_METAL_PLAN) $(METAL_FILES),$(METAL_LAYERS))
+
+$(STAGE_METAL)/final.gds: $(STAGE_METAL)/metal.hash $(STAGE_ECO)/final.gds $(LANE_METAL_VIEW_LEF) $(LANE_METAL_VIEW_LIBS)
+	$(call metal_eco,chroma_stage,$(STAGE_METAL_PLAN),$(STAGE_ECO_RESULTS)/6_final.odb,$(STAGE_METAL_RESULTS),$(STAGE_LEFS),$(METAL_LAYERS),$(METAL_LAYERS))
+	for sdc in 5_route 6_1_fill 6_final; do cp $(STAGE_RESULTS)/6_final.sdc $(STAGE_METAL_RESULTS)/$$sdc.sdc; done
+	$(STAGE_ORFS) FLOW_VARIANT=metal LANE_VIEW_LEF=$(PROJECT_ROOT)/$(LANE_METAL_VIEW_LEF) \
+	  LANE_VIEW_LIB=$(PROJECT_ROOT)/$(LANE_METAL)/chroma_lane_SS.lib LANE_VIEW_FAST_LIB=$(PROJECT_ROOT)/$(LANE_METAL)/chroma_lane_FF.lib \
+	  LANE_GDS=$(PROJECT_ROOT)/$(LANE_METAL)/final.gds do-6_report do-gds
+	cp $(STAGE_METAL_RESULTS)/6_final.def $(STAGE_METAL)/final.def
+	cp $(STAGE_METAL_RESULTS)/6_final.v $(STAGE_METAL)/final.v
+	cp $(STAGE_METAL_RESULTS)/6_final.gds $@
+
+# ---------------------------------------------------------------------------
 # Full sign-off: both levels rebuilt to GDS, the sign-off command on each,
 # one at a time for memory, then the project's own checks of the targets
 # that it does not measure.  Flat timing and the clock report read the
@@ -1092,6 +1233,15 @@ ECO_SIGNOFF_INPUTS = $(call signoff_inputs,chroma_lane_eco,chroma_stage_eco) \
                      LANE_FINAL_NETLIST=$(LANE_ECO)/final.v STAGE_FINAL_NETLIST=$(STAGE_ECO)/final.v \
                      LANE_SIM_NETLIST=$(LANE_ECO)/final.v STAGE_SIM_NETLIST=$(STAGE_ECO)/final.v
 
+# The own checks on the metal layouts of release 1.3; the scan checks and maps
+# follow the scan legs that the plans list
+METAL_SIGNOFF_INPUTS = $(call signoff_inputs,chroma_lane_metal,chroma_stage_metal) \
+                       SIGNOFF_LANE=chroma_lane_metal SIGNOFF_STAGE=chroma_stage_metal \
+                       LANE_FINAL=$(LANE_METAL)/final.def STAGE_FINAL=$(STAGE_METAL)/final.def \
+                       LANE_FINAL_NETLIST=$(LANE_METAL)/final.v STAGE_FINAL_NETLIST=$(STAGE_METAL)/final.v \
+                       LANE_SIM_NETLIST=$(LANE_METAL)/final.v STAGE_SIM_NETLIST=$(STAGE_METAL)/final.v \
+                       LANE_SIM_PLAN=$(LANE_METAL_PLAN) STAGE_SIM_PLAN=$(STAGE_METAL_PLAN)
+
 # The command on each level, one at a time for memory and because the top
 # reads the partition's report, then the own checks.  Every step runs; the
 # summary names the ones that failed, and the target fails if any did.
@@ -1116,10 +1266,21 @@ define signoff_levels
 	@! grep -q -v -e ': pass$$' -e ': SIGNOFF PASS' $(SIGNOFF_OUT)/summary.txt
 endef
 
-.PHONY: signoff signoff-1.1
+.PHONY: signoff signoff-1.2 signoff-1.1 release-hashes
 
-# Release 1.2: both bases rebuilt, both ECOs, and the ECO configurations
-signoff: $(LANE_ECO)/final.gds $(LANE_ECO_VIEW_LEF) $(LANE_ECO_VIEW_LIBS) $(STAGE_ECO)/final.gds
+# Release 1.3: both bases rebuilt, both ECOs of release 1.2, both metal ECOs,
+# and the metal configurations
+signoff: $(LANE_METAL)/final.gds $(LANE_METAL_VIEW_LEF) $(LANE_METAL_VIEW_LIBS) $(STAGE_METAL)/final.gds \
+         $(LANE_METAL)/synth.v $(STAGE_METAL)/synth.v release-hashes
+	$(call signoff_levels,chroma_lane_metal,chroma_stage_metal,$(METAL_SIGNOFF_INPUTS))
+
+# Content hashes of the rebuilt layouts that the metal ECOs start from
+release-hashes: $(LANE_ECO)/final.def $(STAGE_ECO)/final.def
+	@mkdir -p $(SIGNOFF_OUT)
+	@sha256sum $(LANE)/final.def $(STAGE)/final.def $(LANE_ECO)/final.def $(STAGE_ECO)/final.def | tee $(SIGNOFF_OUT)/start_hashes.txt
+
+# Release 1.2, the metal ECOs' base
+signoff-1.2: $(LANE_ECO)/final.gds $(LANE_ECO_VIEW_LEF) $(LANE_ECO_VIEW_LIBS) $(STAGE_ECO)/final.gds
 	$(call signoff_levels,chroma_lane_eco,chroma_stage_eco,$(ECO_SIGNOFF_INPUTS))
 
 # Release 1.1, the ECOs' base

@@ -412,6 +412,74 @@ the cones, the old data nets of the changed bits, and the scan, clock and enable
 same) and the spares 106 tie nets, and with room for the router's neighbours the bound is 480. The spare flops and the new FAILSUM flops are added registers and clock sinks, which the
 configurations list under the [frozen] ``except`` with their reasons.
 
+Metal ECO of release 1.3
+------------------------
+
+Release 1.3 makes one change of function in each level in metal alone, on the routed layouts of release 1.2, so that
+the claim that the block can take a fix after its base layers are made is tested. The partition's PARAMS response
+gains bit 158 and the top's CONTROL gains bit 1, with ID ``0x4353_0003`` (interface document, sections Fetch
+responses and Register target). The RTL, model and bench change is a second patch (``eco/metal.patch``) that ``make
+metal-source`` applies after release 1.2's to a copy in ``build/metal/src``. The flow scripts, the ECOs of release
+1.2 and their configurations stay as they are, so ``make`` rebuilds release 1.2's layouts first.
+
+The new logic is mapped by hand onto release 1.2's spares and written as a plan per level
+(``eco/chroma_lane_metal.txt`` and ``eco/chroma_stage_metal.txt``), which names each spare, the net on each of its
+pins, each start pin that moves to a new net, and the scan leg of a new flop. Every net that the plan reads was
+found by simulating the start netlist and comparing each candidate with the function that the RTL asks for, and the
+mapped next-state functions were compared with the patched synthesis before layout. The sign-off command's
+equivalence check then proves them.
+
+=========  ======================================================================  =========================
+level      logic                                                                   spares
+=========  ======================================================================  =========================
+partition  ``u_fetch_pipe.dm_valid``: set with ``dm_hold``, cleared by             DFFHQNx1, AOI21x1
+           ``lane_rst``                                                              (cluster c05_02)
+partition  scan multiplexer on ``scan_en`` ahead of the flop                       NAND2x1, OAI21x1, INVx1
+                                                                                    (c05_02)
+partition  stage 5 bit 158 takes the flag for a PARAMS                             NOR2x1, AOI21x1 (c04_02)
+partition  response bit 158 passes stage 5's bit for every operation               INVx1 (c06_02)
+top        read data bit 0 gated by address 0 (one term of the read value)          NAND2x1 x2, INVx1
+                                                                                    (north_03)
+top        status clear: the write terms of ``mbist_start`` with data bit 1,       NOR2x1 x4, NAND2x1
+           while idle, gating the hold term of DONE and FAIL                        (north_02, north_03)
+=========  ======================================================================  =========================
+
+The flag's D pin takes ``scan_en ? SI : next`` through a NAND2 and an OAI21, and the flop is stitched into chain 3
+of the partition between ``u_cclm_unit.describe3_valid`` and ``u_fetch_pipe.stage4_data[110]``, which share its clock
+leaf (``clknet_leaf_137_clk_core``, with no port flop). The leg passes the data true, and the flop's QN drives the
+next SI, so the chain's polarity past it flips. The project's scan walk follows the leg that the plan lists. The
+spare flop is renamed ``u_fetch_pipe.dm_valid$_DFFE_PP_``, its synthesized name, which costs no mask.
+
+Masks
+~~~~~
+
+New wiring is held to M2 to M4, so the change costs the masks of M1 to M4 and V1 to V3 (the via cells' own M1
+enclosures included). Every start pin that leaves a net was chosen on a net wired on M4 and below: the start net of
+the top's read bit 0 at the flop's D pin (``eco_fn_net_38``) runs on M5 and M6, so the change gates a term on M3
+further up its cone instead. [frozen] therefore holds V4 to V9, M5 to M9 and Pad unchanged in both levels.
+
+Routing only the new connections
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A first session rewires the spares on release 1.2's database and writes a DEF. A scratch session reads that DEF,
+makes every other net special with its wiring copied shape by shape as special wiring, and routes only the touched
+nets. A net that loses a pin (a tie net, or a start net whose old load moved) is routed whole, since its old wiring
+still reaches that pin. A net that only gains pins keeps its wiring: it is routed from its nearest old load to the
+new pins, and that branch is added to its wiring. The router cannot reach a pin under its own net's special wiring,
+so the scratch session leaves the shapes up to M2 over that load's pin out of the held wiring. A script splices the
+new wiring into the patched DEF, and the flow's report and stream steps finish a variant of their own (``metal``).
+The held special wiring shows about 52,000 spacing and area findings in the scratch session, all between held shapes
+as copied one by one, and none of them reaches the final layout, which the sign-off command's DRC judges.
+
+Bounds
+~~~~~~
+
+No cell is added, removed, resized or moved, so those four figures must be 0. A rerouted net is a new net, a net
+routed whole or a net with a new branch: 23 in the partition (8 new nets, 9 that lose a pin, among them six tie
+nets, and 6 with a branch, among them the clock leaf and a ``scan_en`` net) and 22 at the top (8 new, 6 that lose a
+pin, 8 with a branch). No other net is touched, because every other net is held. The bound is 30 in each level,
+which leaves room for a repair of the plan of a few nets without a new bound.
+
 Verification
 ------------
 

@@ -1,0 +1,137 @@
+include = "signoff/chroma_lane.limits.toml"
+design = "designs/chroma_lane_metal.json"
+
+# Release 1.3: the partition of release 1.2 with PARAMS bit 158 made in metal from its spare cells.  The design
+# file names the patched sources in build/metal/src, which make metal-source writes, whatever the folder.
+
+# Build folder, so that a trial build can be judged in place: -D build=FOLDER
+[vars]
+build = "build"
+
+[files]
+synth = "$build/chroma_lane_metal/synth.v"
+def = "$build/chroma_lane_metal/final.def"
+gds = "$build/chroma_lane_metal/final.gds"
+
+# Metal-only change on the routed layout of release 1.2, which make rebuilds
+[frozen]
+start = "$build/chroma_lane_eco/final.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+except = ["u_fetch_pipe.dm_valid$_DFFE_PP_", "spare_c05_02_dffhqn_0"]
+reason = "the spare flop spare_c05_02_dffhqn_0 becomes the register u_fetch_pipe.dm_valid$_DFFE_PP_, renamed to its synthesized name at no mask cost, and a new sink of clknet_leaf_137_clk_core"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/chroma_lane_func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/chroma_lane_mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/chroma_lane_shift.sdc"]
+
+# Port budgets: the top's plus 30 ps (35 on fetch) for the top's port buffer and wire, and on fetch the clock spread
+[[timing.port]]
+name = "luma_*"
+modes = ["func", "mbist"]
+input_ns = [0, 0.4508]
+output_ns = [0, 0.4508]
+
+[[timing.port]]
+name = "wb_*"
+modes = ["func", "mbist"]
+input_ns = [0, 0.3667]
+output_ns = [0, 0.3667]
+
+[[timing.port]]
+name = "fetch_*"
+modes = ["func", "mbist"]
+input_ns = [0, 0.5821]
+output_ns = [0, 0.5821]
+
+# Scan outputs in the functional modes, where a chain's last lockup latch launches at the falling edge
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "mbist"]
+input_pct = [0, 25]
+output_pct = [0, 25]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# Ring and MBIST hops: 60% outside the lane on each side, so that the top's wire between two lanes keeps a share
+[[timing.port]]
+name = "link_*"
+modes = ["func", "mbist"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "mbist_*"
+modes = ["func", "mbist"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# Reset, scan, and every port in shift
+[[timing.port]]
+name = "*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# Macros
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.v"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Register names
+[[retimed]]
+registers = ["u_cclm_unit.*", "u_fetch_pipe.fetch_rsp_data*"]
+reason = "synthesis names each bit of the CCLM unit's register arrays by both array indices, where the RTL reader folds the inner index into the bit number, so their bits and the response bits that take them pair with nothing by name; the equivalence check of the routed netlist (make lane-equivalence-final) proves the partition equal to its RTL"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock tree and at the end of each chain"
+
+# The metal ECO's own targets (doc/plan.rst, section Metal ECO)
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 30
