@@ -1134,9 +1134,10 @@ define metal_eco
 	python3 scripts/def_splice.py --patched $(BUILD)/$(1)_metal/patched.def --scratch $(BUILD)/$(1)_metal/scratch.def \
 	  --routes $(BUILD)/$(1)_metal/routes.txt --out $(BUILD)/$(1)_metal/spliced.def
 	METAL_LEFS="$(5)" METAL_DEF=$(BUILD)/$(1)_metal/spliced.def METAL_ROUTES=$(BUILD)/$(1)_metal/routes.txt \
-	METAL_OUT_DB=$(4)/6_1_fill.odb \
+	METAL_OUT_DB=$(4)/6_1_fill.odb METAL_FINDINGS=$(BUILD)/$(1)_metal/findings.txt \
 	  $(PNR) flow/common/eco_metal_finish.tcl > $(BUILD)/$(1)_metal/finish.log 2>&1 || { tail -20 $(BUILD)/$(1)_metal/finish.log; exit 1; }
 	@grep "^metal:" $(BUILD)/$(1)_metal/finish.log
+	@test ! -s $(BUILD)/$(1)_metal/findings.txt || { echo "FAIL: routing findings on the touched nets"; cat $(BUILD)/$(1)_metal/findings.txt; exit 1; }
 endef
 
 # New wiring stays on M2 to M4 in both levels, so that the change costs the masks of M1 to M4 and V1 to V3
@@ -1316,6 +1317,28 @@ eco-pictures: $(LANE_ECO)/final.def $(STAGE_ECO)/final.def
 	PICTURE_MARKS="eco_fn_* yellow u_mbist_ctrl.fail_* cyan spare_* red" PICTURE_MARK_SIZE=6 \
 	PICTURE_AREA="$(NORTH_STRIP_AREA)" PICTURE_PNG=runs/chroma_stage_north_eco.png \
 	  openroad -gui -exit -no_init -threads $(THREADS) flow/common/picture_marked.tcl > $(STAGE_ECO)/picture_north.log 2>&1
+
+# Pictures of the metal ECOs: the used spares in red, the nets routed whole in
+# the first highlight colour and the nets that gained a branch, whole, in the
+# second
+LANE_METAL_AREA  := 95 45 170 75
+STAGE_METAL_AREA := 70 762 128 781
+metal_spares     = $(foreach spare,$(shell awk '$$1 == "spare" {print ($$3 == "-" ? $$2 : $$3)}' $(1)),$(spare) red)
+metal_nets       = $(shell awk '$$1 $(2) "branch" {print $$2}' $(1))
+
+.PHONY: metal-pictures
+metal-pictures: $(LANE_METAL)/final.def $(STAGE_METAL)/final.def
+	@mkdir -p runs
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=1400 PICTURE_LEFS="$(LANE_LEFS)" PICTURE_DEF=$(LANE_METAL)/final.def \
+	PICTURE_MARKS="$(call metal_spares,$(LANE_METAL_PLAN))" PICTURE_MARK_SIZE=8 PICTURE_NETS=0 \
+	PICTURE_HIGHLIGHT="$(call metal_nets,$(LANE_METAL)/routes.txt,!=)" PICTURE_HIGHLIGHT_SECOND="$(call metal_nets,$(LANE_METAL)/routes.txt,==)" \
+	PICTURE_AREA="$(LANE_METAL_AREA)" PICTURE_PNG=runs/chroma_lane_metal.png \
+	  openroad -gui -exit -no_init -threads $(THREADS) flow/common/picture_marked.tcl > $(LANE_METAL)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=1400 PICTURE_LEFS="$(STAGE_LEFS)" PICTURE_DEF=$(STAGE_METAL)/final.def \
+	PICTURE_MARKS="$(call metal_spares,$(STAGE_METAL_PLAN))" PICTURE_MARK_SIZE=8 PICTURE_NETS=0 \
+	PICTURE_HIGHLIGHT="$(call metal_nets,$(STAGE_METAL)/routes.txt,!=)" PICTURE_HIGHLIGHT_SECOND="$(call metal_nets,$(STAGE_METAL)/routes.txt,==)" \
+	PICTURE_AREA="$(STAGE_METAL_AREA)" PICTURE_PNG=runs/chroma_stage_metal.png \
+	  openroad -gui -exit -no_init -threads $(THREADS) flow/common/picture_marked.tcl > $(STAGE_METAL)/picture.log 2>&1
 
 include flow/handoff.mk
 include scripts/maps.mk

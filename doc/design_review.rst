@@ -194,3 +194,46 @@ way for faults at limits, errors and mode changes. Its four faults were fixed be
      - the top's count follows from a grid per strip: full clusters at 32 um along the north strip, small clusters at
        38 um along the channels, the south strip and the side strips, 416 spares in all
      - the spare map gives the largest distance from a cell to a cluster for each level and strip, at most 18.9 um
+
+Review of the release 1.3 metal ECO
+-----------------------------------
+
+The plan of the metal-only change (plan, section Metal ECO of release 1.3) was reviewed in the same way for faults at
+limits, errors and mode changes. Its three faults were fixed before the ECO was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The chain walk of the scan scripts follows only scan flops' SI pins, buffers, inverters, lockup latches and
+       the scan-out gates. With a spare flop behind a multiplexer of gates, it reports the chain cut in all six lanes,
+       and the top's shift simulation and the test map fail.
+     - high
+     - the walk also follows the scan leg that the plan's ``scan`` line lists, through the spare flop, works out its
+       polarity from the gates with ``scan_en`` at 1, and counts the flop on its chain
+     - a planted fault that moves the leg's first gate input to a tie net fails both scan-shift targets and the test
+       map; the scan-shift checks of both levels pass on the metal layouts
+   * - M2
+     - Release 1.2's partition configuration names the unpatched synthesis, and the top's names release 1.2's.
+       ``gatesim`` and ``equiv`` then judge the metal layout against a netlist without the flag, or with ID
+       ``0x4353_0002``. A spare's instance name pairs with no register of the RTL.
+     - high
+     - each level has a metal configuration and design file of its own, whose ``files.synth`` is the synthesis of
+       that level's doubly patched copy; the used spare flop is renamed ``u_fetch_pipe.dm_valid$_DFFE_PP_``, its
+       synthesized name
+     - ``equiv``, ``rtl`` and ``gatesim`` pass on both metal configurations
+   * - M3
+     - Rerouting each touched net whole moves neighbours and clock trunks. Release 1.2's spare ECO rerouted 26 nets
+       beside its tie nets and moved the worst flat output path by 8 ps. No cell may be added or resized to win back a
+       loss on a port path.
+     - high
+     - only the new connections are routed, with every other net held as special wiring in a scratch session; a net
+       that only gains a pin keeps its wiring and gets a branch, and the clock leaf keeps its wire
+     - the [frozen] figures (base layers, placement and V4 to M9 unchanged, nets_rerouted within its bound), and flat
+       timing with and without the common-path credit on outputs

@@ -24,8 +24,8 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
-# Copy a net's wiring into special wiring of the same net, leaving out shapes up to M2 over a given box
-proc hold_wiring {net {keep_clear {}}} {
+# Copy a net's wiring into special wiring of the same net, but for one segment (layer and box) if given
+proc hold_wiring {net {skip {}}} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     return 0
@@ -39,18 +39,6 @@ proc hold_wiring {net {keep_clear {}}} {
   while {[$itr getNextPath $path]} {
     while {[$itr getNextShape $shape]} {
       set box [$shape cget -shape]
-      if {$keep_clear ne "" && [$box xMin] < [$keep_clear xMax] && [$box xMax] > [$keep_clear xMin]
-          && [$box yMin] < [$keep_clear yMax] && [$box yMax] > [$keep_clear yMin]} {
-        if {[$box isVia]} {
-          set via [$box getTechVia]
-          set layer [expr {$via eq "NULL" ? [[$box getVia] getBottomLayer] : [$via getBottomLayer]}]
-        } else {
-          set layer [$box getTechLayer]
-        }
-        if {[$layer getRoutingLevel] <= 2} {
-          continue
-        }
-      }
       if {[$box isVia]} {
         set point [$shape cget -point]
         set via [$box getTechVia]
@@ -58,7 +46,7 @@ proc hold_wiring {net {keep_clear {}}} {
           set via [$box getVia]
         }
         odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
-      } else {
+      } elseif {$skip ne [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
         odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
       }
       incr count
@@ -85,21 +73,73 @@ foreach net [$block getNets] {
 }
 puts "metal: held $held nets ($shapes shapes) as special wiring"
 
-# Leave a gaining net only its nearest old pin and its new pins.  Its old wiring is held as its own special
-# wiring, but not over that pin, since the router shuts in a pin under such wiring; the splice keeps it all.
+# A gaining net keeps all its old wiring, held as its own special wiring, except the one segment on M2 to M4
+# nearest its new pins, which becomes a pin of the net.  Its old loads are left out, so the router only joins
+# the new pins to that segment; the splice keeps the old wiring whole.
+proc anchor_segment {net x y} {
+  set best ""
+  set distance 1e18
+  set itr [odb::dbWirePathItr]
+  $itr begin [$net getWire]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $shape]} {
+      set box [$shape cget -shape]
+      if {[$box isVia]} {
+        continue
+      }
+      set level [[$box getTechLayer] getRoutingLevel]
+      if {$level < 2 || $level > $::top_level || max([$box getDX], [$box getDY]) < 144} {
+        continue
+      }
+      set cx [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set cy [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      set d [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$d < $distance} {
+        set distance $d
+        set best [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $best
+}
+
+set top_level [[$tech findLayer [lindex [split $::env(METAL_SIGNAL_LAYERS) -] 1]] getRoutingLevel]
+set anchors 0
 dict for {name items} $branch {
   lassign $items anchor added
   set net [$block findNet $name]
-  set anchor_iterm [[$block findInst [lindex $anchor 0]] findITerm [lindex $anchor 1]]
-  incr shapes [hold_wiring $net [$anchor_iterm getBBox]]
-  set keep [concat [list $anchor] $added]
+  set x 0
+  set y 0
+  foreach item $added {
+    set box [[$block findInst [lindex $item 0]] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $added]}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $added]}]
+  }
+  set segment [anchor_segment $net $x $y]
+  if {$segment eq ""} {
+    puts "metal: FAIL net $name has no wire segment on M2 to the top signal layer to branch from"
+    exit 1
+  }
+  lassign $segment layer x1 y1 x2 y2
+
+  # Hold the rest of the wiring, then make the segment a pin
+  incr shapes [hold_wiring $net $segment]
+  set bterm [odb::dbBTerm_create $net metal_anchor_[incr anchors]]
+  $bterm setIoType INOUT
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+  $bpin setPlacementStatus FIRM
+
+  # Keep only the new pins
   foreach iterm [$net getITerms] {
     set item "[[$iterm getInst] getName] [[$iterm getMTerm] getName]"
-    if {$item ni $keep} {
+    if {$item ni $added} {
       $iterm disconnect
     }
   }
-  puts "metal: $name keeps [llength [$net getITerms]] pins for its branch"
+  puts "metal: $name branches from [$layer getName] ($x1 $y1 $x2 $y2) to [llength [$net getITerms]] new pins"
 }
 
 # Route the new connections

@@ -35,6 +35,22 @@ foreach {pattern colour} $::env(PICTURE_MARKS) {
   incr marked $count
 }
 
+# Highlight the listed nets in the first and second highlight colours, such as an ECO's new nets and the
+# nets that gained a branch
+foreach {variable group} {PICTURE_HIGHLIGHT 0 PICTURE_HIGHLIGHT_SECOND 1} {
+  if {![info exists ::env($variable)]} {
+    continue
+  }
+  foreach name $::env($variable) {
+    if {[$block findNet $name] eq "NULL"} {
+      puts "FAIL: no net $name to highlight"
+      exit 1
+    }
+    select -type Net -name $name -highlight $group
+  }
+  puts "picture: [llength $::env($variable)] nets highlighted in group $group"
+}
+
 set width 2000
 if {[info exists ::env(PICTURE_WIDTH)]} {
   set width $::env(PICTURE_WIDTH)
