@@ -326,7 +326,9 @@ op                 bits         field
                                 (0 LT, 1 L, 2 T), component ``c`` (0 Cb, 1 Cr); each set is ``a`` (6 bits,
                                 two's complement), ``k`` (4 bits) and ``b`` (15 bits, two's complement), from
                                 its low bit up
-                   158          0
+                   158          the DM mode is valid: a ``TOP`` index 0 was accepted after the lane's last
+                                core reset or MBIST run and before the ``PARAMS`` (since the metal ECO of
+                                release 1.3, always 0 before it)
                    159          the CCLM sets are valid
 =================  ===========  ====================================================================
 
@@ -371,8 +373,10 @@ Then with ``diff = maxY - minY``: if ``diff`` is 0, ``a = 0``, ``k = 0``, ``b = 
 ``PARAMS`` returns the sets of the block that its last ``TOP`` index 0 started, with bit 159 set, if every ``TOP`` and
 ``LEFT`` segment of that block was accepted after that request in the order above and the last ``LEFT`` at least 8 cycles
 before ``PARAMS``. Otherwise bits 157:8 and 159 are 0. The DM mode is valid in either case once a ``TOP`` index 0 of the
-block has been accepted. Before the first ``TOP`` index 0 after a reset the DM mode is undefined. A
-``CORNER`` or ``LUMA`` between the segments does not break the order, and repeated ``PARAMS`` stay valid.
+block has been accepted. Before the first ``TOP`` index 0 after a reset the DM mode is undefined and bit 158 reads 0
+(metal ECO of release 1.3). An MBIST run counts as a reset here, and a ``TOP`` index 0 accepted after the ``PARAMS`` is
+not seen, by bit 158 as by the DM mode. A ``CORNER`` or ``LUMA`` between the segments does not break the order, and
+repeated ``PARAMS`` stay valid.
 
 Lane ring
 ---------
@@ -413,8 +417,10 @@ The register port is a four-phase handshake on ``clk_reg``. You raise ``reg_req`
 =========  ==========  ======  =============================================================================
 address    name        access  meaning
 =========  ==========  ======  =============================================================================
-``0x000``  ID          R       ``0x4353_0002`` since the ECO of release 1.2 (``0x4353_0001`` before it)
-``0x004``  CONTROL     W       bit 0: write 1 to start MBIST; ignored while BUSY
+``0x000``  ID          R       ``0x4353_0003`` since the metal ECO of release 1.3 (``0x4353_0002`` since the ECO
+                               of release 1.2, ``0x4353_0001`` before it)
+``0x004``  CONTROL     W       bit 0: write 1 to start MBIST; bit 1: write 1 to clear DONE and FAIL, added by
+                               the metal ECO of release 1.3; both ignored while BUSY
 ``0x008``  STATUS      R       bit 0 BUSY, bit 1 DONE (since the last start), bit 2 FAIL (of the last run)
 ``0x00C``  CYCLES      R       core cycles from the start to the end of the last MBIST run
 ``0x010``  FAIL0       R       fail flags of macros 0 to 31
@@ -456,6 +462,10 @@ Writing CONTROL bit 0 starts a run, and BUSY rises. The controller then:
 BUSY then falls, DONE rises, FAIL shows whether any flag is set, and ``mbist_done`` and ``mbist_fail`` follow DONE and
 FAIL. The memory contents are lost, so the encoder restarts at a picture. A run takes about 2,710 core cycles with idle lanes, and waits as long as a lane has an accepted fetch
 unanswered.
+
+Since the metal ECO of release 1.3 you can clear DONE and FAIL without a run. A write of CONTROL with bit 1 set while no
+run is BUSY clears both, so ``mbist_done`` and ``mbist_fail`` fall. FAIL0 to FAIL3, FAILSUM and CYCLES keep their
+values. The write is ignored while BUSY, and a write with bits 0 and 1 both set starts a run, as bit 0 alone does.
 
 Resets
 ------
