@@ -118,7 +118,7 @@ The controller runs March C- on all 102 macros at once, at ``clk_core``. You pro
 =========  ==========  ======  ===============================================================
 address    register    access  use
 =========  ==========  ======  ===============================================================
-``0x004``  CONTROL     W       write 1 to bit 0 to start a run (ignored while BUSY)
+``0x004``  CONTROL     W       bit 0 starts a run; bit 1 clears DONE and FAIL (both ignored while BUSY)
 ``0x008``  STATUS      R       bit 0 BUSY, bit 1 DONE, bit 2 FAIL
 ``0x00C``  CYCLES      R       core cycles of the last run (12 bits)
 ``0x010``  FAIL0       R       fail flags of macros 0 to 31
@@ -139,6 +139,11 @@ To run MBIST:
    target). From release 1.2, FAILSUM gives the number of flags set and the lowest failing macro in one read, also
    after DONE.
 5. Restart the encoder at a picture, since the macro contents are lost and the lanes' functional state is cleared.
+6. From release 1.3, write ``0x2`` to CONTROL to lower DONE, FAIL and the pins ``mbist_done`` and ``mbist_fail``
+   once you have read the result. The flags, FAILSUM and CYCLES keep their values until the next run.
+
+From release 1.3, bit 158 of a PARAMS response tells you whether its DM mode is valid: it reads 0 until a TOP index 0
+is accepted after a core reset or an MBIST run.
 
 A run with idle lanes takes 2,708 core cycles (``test=mbist`` of the testbench, in the sign-off command's bench
 figures of stage-route-17), against the limit of 25,000.

@@ -515,3 +515,59 @@ left out. The top's ECO configuration caught mutant 101 in its draw, 27 of 30 an
 and 99.4% and its gate-level check passing 24 of 24. The partition's ECO configuration, whose bench and draw are the
 partition's, caught 26 of 30 and 19 of 20, with coverage at 99.9% and 99.5%, and passed its gate-level check 24 of 24
 and the four-state simulation. The release 1.1 configurations themselves were not run again.
+
+Bench and mutants of release 1.3
+--------------------------------
+
+Release 1.3's patch (``eco/metal.patch``) adds PARAMS bit 158, CONTROL bit 1 and ID ``0x4353_0003`` to the RTL, the
+reference models and the bench, on top of release 1.2's patch. The new cases sit in runs that exist: PARAMS one and
+two cycles before the first TOP index 0 after a reset (``params``, ``resets``), bit 158 after an MBIST run
+(``mbist_traffic``), after a core reset inside a block (``resets``), the clear after a faulty run with STATUS, both
+pins and the six kept registers checked, bit 1 written to SCRATCH, to 0x028 and with every other CONTROL bit, a clear
+while BUSY and a start with ``0x3`` (``mbist_faults``), and a clear swept against a core reset at every third offset
+(``handshake_resets``, 18 cases). Each run ends with the count of passed checks per case, and a required case that
+was never reached fails the run. These figures come from runs of the sign-off command on copies of the metal
+configurations that named the patched copy in a scratch folder, at commit 0a63c24 with the patch of 73ee269.
+
+====================  ===========================  ===========================
+check                 ``chroma_stage_metal``       ``chroma_lane_metal``
+====================  ===========================  ===========================
+bench                 12 of 12 runs, 48 s          12 of 12 runs, 42 s
+lines                 99.9% (1,204 of 1,205)       99.9% (1,026 of 1,027)
+branches              99.4% (488 of 491)           99.5% (400 of 402)
+mutants, all          27 of 30 (90%)               26 of 30 (87%)
+mutants, control      20 of 20 (100%)              19 of 20 (95%)
+====================  ===========================  ===========================
+
+The survivors are release 1.2's (top 9, 11 and 15, partition 15, 16, 18, 28 and 106). The same bench run on release
+1.2's RTL fails all twelve runs, the first with ``register 0x000 reads 0x43530002, expected 0x43530003`` and each of
+them on bit 158.
+
+Neither draw put a mutant on the new logic, so 14 mutants of it were written by hand, each switched on by a plusarg
+in a scratch copy of the RTL (not in the repository), and run in the simulator in the runs that should catch them.
+The unmutated build passed ``params`` and ``mbist_faults``. All 14 fail:
+
+=====  ============================================  ===================  =============================================
+id     mutant                                        run                  first error
+=====  ============================================  ===================  =============================================
+hm1    ``dm_valid`` not cleared by ``lane_rst``      resets,              PARAMS response mismatch (DM valid)
+                                                     mbist_traffic
+hm2    ``dm_valid`` never set                        params               PARAMS response mismatch
+hm3    ``dm_valid`` set every cycle                  params               PARAMS response mismatch
+hm4    bit 158 inverted in stage 4                   params               PARAMS response mismatch
+hm5    response bit 158 held at 0                    params               PARAMS response mismatch
+hm13   set without ``stage3_valid``                  params, resets       PARAMS response mismatch
+hm6    clear never taken                             mbist_faults         ``mbist_done 1 and mbist_fail 1 after
+                                                                          CONTROL bit 1``
+hm7    clear always taken                            mbist_faults         STATUS reads 0, expected 2
+hm8    clear keeps DONE                              mbist_faults         ``mbist_done 0 and mbist_fail 1``
+hm9    clear keeps FAIL                              mbist_faults         ``mbist_done 1 and mbist_fail 0``
+hm10   clear on any data bit                         mbist_faults         STATUS reads 0, expected 6
+hm11   clear at any address                          mbist_faults         STATUS reads 0, expected 6
+hm12   ID left at ``0x4353_0002``                    workload             ``register 0x000 reads 0x43530002``
+=====  ============================================  ===================  =============================================
+
+hm10 and hm11 are caught only by the check that bit 1 written elsewhere clears nothing, which was added after the
+top's draw. While the runs grew, ``mbist_faults`` hit the bench's 20,000-cycle watchdog for a missing transfer once:
+``clk_core`` rounds to 842 ps at the simulator's 1 ps step, so its phase against ``clk_reg`` drifts, and the old run
+passed only because that phase fell the right way. The watchdog's count now restarts when traffic starts.

@@ -48,6 +48,80 @@ def routing_of(text):
     return match.group(1).strip() if match else ""
 
 
+def elements(route):
+    """Split DEF wiring into its paths, each as (layer, points, rest); rest is None where the path holds more
+    than plain points and an optional via, so that it is never split or dropped."""
+    result = []
+    for text in re.split(r"\s+NEW\s+", route.strip()):
+        match = re.match(r"(\S+)\s+(.*)$", text.strip(), re.S)
+        layer, body = match.group(1), match.group(2)
+        points = []
+        x = y = None
+        plain = True
+        for item in re.finditer(r"\(\s*([-\d*]+)\s+([-\d*]+)(\s+[-\d]+)?\s*\)", body):
+            if item.group(3):
+                plain = False
+            x = x if item.group(1) == "*" else int(item.group(1))
+            y = y if item.group(2) == "*" else int(item.group(2))
+            points.append((x, y))
+        rest = re.sub(r"\(\s*[-\d*]+\s+[-\d*]+(\s+[-\d]+)?\s*\)", "", body).strip()
+        if re.search(r"RECT|MASK|VIRTUAL|STYLE|TAPER", rest) or len(rest.split()) > 1:
+            plain = False
+        result.append((layer, points, rest if plain else None, text.strip()))
+    return result
+
+
+def path_text(layer, points, rest):
+    return " ".join([layer] + [f"( {x} {y} )" for x, y in points] + ([rest] if rest else []))
+
+
+def inside(point, segment):
+    (x, y), ((x1, y1), (x2, y2)) = point, segment
+    if x1 == x2 == x:
+        return min(y1, y2) < y < max(y1, y2)
+    if y1 == y2 == y:
+        return min(x1, x2) < x < max(x1, x2)
+    return False
+
+
+def covered(segment, old):
+    """True if a two-point segment lies on one old segment of its layer."""
+    return all(point in old[1] or inside(point, old[1]) for point in segment)
+
+
+def join_branch(old_route, new_route):
+    """Append a branch to old wiring.  Extraction joins paths only at their points, so an old segment that a new
+    path starts on is split there, and new segments that only retrace an old one (the pin of the scratch session)
+    are dropped."""
+    old = elements(old_route)
+    new = elements(new_route)
+    segments = [(layer, points) for layer, points, rest, _ in old if rest == "" and len(points) == 2]
+    kept = []
+    for layer, points, rest, text in new:
+        if rest == "" and len(points) == 2 and any(l == layer and covered(points, (l, p)) for l, p in segments):
+            continue
+        kept.append((layer, points, rest, text))
+    starts = {(layer, points[0]) for layer, points, rest, _ in kept if points}
+    for layer, points, rest, _ in kept:
+        if rest and points:
+            starts.add((layer, points[-1]))
+    rebuilt = []
+    splits = 0
+    for layer, points, rest, text in old:
+        if rest == "" and len(points) == 2:
+            cuts = sorted({p for l, p in starts if l == layer and inside(p, points)},
+                          key=lambda p: abs(p[0] - points[0][0]) + abs(p[1] - points[0][1]))
+            if cuts:
+                chain = [points[0]] + cuts + [points[1]]
+                for first, second in zip(chain, chain[1:]):
+                    rebuilt.append(path_text(layer, [first, second], ""))
+                splits += len(cuts)
+                continue
+        rebuilt.append(text)
+    rebuilt += [text for _, _, _, text in kept]
+    return "\n      NEW ".join(rebuilt), splits, len(new) - len(kept)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--patched", required=True)
@@ -132,7 +206,9 @@ def main():
             if not old:
                 say(f"FAIL: net {name} has no old wiring to branch from")
                 failures += 1
-            replace[first] = (last, head + "\n      + ROUTED " + old + "\n      NEW " + wiring.get(name, "") + " ;")
+            joined, splits, dropped = join_branch(old, wiring.get(name, ""))
+            say(f"splice: {name}: branch joined at {splits} split old segments, {dropped} retraced segments dropped")
+            replace[first] = (last, head + "\n      + ROUTED " + joined + " ;")
     if failures:
         say(f"splice: {failures} failures")
         sys.exit(1)
