@@ -1162,6 +1162,28 @@ $(LANE_METAL)/final.gds: $(LANE_METAL)/metal.hash $(LANE_ECO)/final.gds
 	cp $(LANE_METAL_RESULTS)/6_final.v $(LANE_METAL)/final.v
 	cp $(LANE_METAL_RESULTS)/6_final.gds $@
 
+# Prove the metal ECO'd partition equal to its doubly patched RTL, as for the
+# routed partition.  The sign-off command cannot pair the flag with its spare
+# flop by name, so this proof stands for it (the [[retimed]] entry).
+.PHONY: lane-metal-equivalence lane-metal-equivalence-fault
+lane-metal-equivalence: $(LANE_METAL)/equivalence/passed
+
+$(LANE_METAL)/equivalence/passed: $(LANE_METAL)/final.gds $(LANE_METAL)/synth.v
+	@echo "Equivalence of the metal ECO'd chroma_lane"
+	@mkdir -p $(LANE_METAL)/equivalence
+	EQ_DB=$(LANE_METAL_RESULTS)/6_final.odb EQ_NETLIST=$(LANE_METAL)/equivalence/final_noscan.v EQ_REMOVE_PORTS="scan_out*" EQ_DROP_CELLS="scan_lockup_* scan_out_gate_* scan_out_buffer_*" \
+	  $(PNR) flow/common/equivalence_netlist.tcl > $(LANE_METAL)/equivalence/netlist.log 2>&1
+	$(call equivalence_check,$(LANE_METAL)/equivalence,chroma_lane,$(METAL_LANE_RTL),$(LANE_METAL)/equivalence/final_noscan.v,$(CELL_LIBS) $(MACRO_LIBS),clk_core,scan_en:0 scan_mode:0,scan_out,$(LANE_METAL)/stages,rst_core_n:0,32)
+	touch $@
+
+# The same proof against release 1.2's RTL, which lacks the flag, must fail
+lane-metal-equivalence-fault: $(LANE_METAL)/equivalence/passed
+	@mkdir -p $(LANE_METAL)/equivalence_fault
+	cp $(LANE_METAL)/equivalence/final_noscan.v $(LANE_METAL)/equivalence_fault/final_noscan.v
+	@if $(call equivalence_check,$(LANE_METAL)/equivalence_fault,chroma_lane,$(LANE_RTL),$(LANE_METAL)/equivalence_fault/final_noscan.v,$(CELL_LIBS) $(MACRO_LIBS),clk_core,scan_en:0 scan_mode:0,scan_out,$(LANE)/stages,rst_core_n:0,32); \
+	then echo "FAIL: the metal layout passed against release 1.2's RTL"; exit 1; \
+	else echo "the proof failed against release 1.2's RTL, as it must"; fi
+
 LANE_METAL_VIEW_LEF  := $(LANE_METAL)/chroma_lane.lef
 LANE_METAL_VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(LANE_METAL)/chroma_lane_$(corner).lib)
 
@@ -1271,6 +1293,7 @@ endef
 
 # Release 1.3: both bases rebuilt, both ECOs of release 1.2, both metal ECOs,
 # and the metal configurations
+signoff: SIGNOFF_CHECKS += lane-metal-equivalence
 signoff: $(LANE_METAL)/final.gds $(LANE_METAL_VIEW_LEF) $(LANE_METAL_VIEW_LIBS) $(STAGE_METAL)/final.gds \
          $(LANE_METAL)/synth.v $(STAGE_METAL)/synth.v release-hashes
 	$(call signoff_levels,chroma_lane_metal,chroma_stage_metal,$(METAL_SIGNOFF_INPUTS))
@@ -1323,7 +1346,7 @@ eco-pictures: $(LANE_ECO)/final.def $(STAGE_ECO)/final.def
 # second
 LANE_METAL_AREA  := 95 45 170 75
 STAGE_METAL_AREA := 70 762 128 781
-metal_spares     = $(foreach spare,$(shell awk '$$1 == "spare" {print ($$3 == "-" ? $$2 : $$3)}' $(1)),$(spare) red)
+metal_spares     = $(foreach spare,$(shell awk '$$1 == "spare" {name = ($$3 == "-" ? $$2 : $$3); sub(/[$$].*/, "*", name); print name}' $(1)),$(spare) red)
 metal_nets       = $(shell awk '$$1 $(2) "branch" {print $$2}' $(1))
 
 .PHONY: metal-pictures

@@ -18,8 +18,8 @@ gds = "$build/chroma_lane_metal/final.gds"
 start = "$build/chroma_lane_eco/final.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-except = ["u_fetch_pipe.dm_valid$_DFFE_PP_", "spare_c05_02_dffhqn_0"]
-reason = "the spare flop spare_c05_02_dffhqn_0 becomes the register u_fetch_pipe.dm_valid$_DFFE_PP_, renamed to its synthesized name at no mask cost, and a new sink of clknet_leaf_137_clk_core"
+except = ["spare_c05_02_dffhqn_0"]
+reason = "the spare flop spare_c05_02_dffhqn_0 is the register u_fetch_pipe.dm_valid and a new sink of clknet_leaf_137_clk_core"
 
 # Modes
 [[mode]]
@@ -109,6 +109,10 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[retimed]]
 registers = ["u_cclm_unit.*", "u_fetch_pipe.fetch_rsp_data*"]
 reason = "synthesis names each bit of the CCLM unit's register arrays by both array indices, where the RTL reader folds the inner index into the bit number, so their bits and the response bits that take them pair with nothing by name; the equivalence check of the routed netlist (make lane-equivalence-final) proves the partition equal to its RTL"
+
+[[retimed]]
+registers = ["u_fetch_pipe.dm_valid*"]
+reason = "the register is the spare flop spare_c05_02_dffhqn_0, whose name the metal ECO keeps, since the command counts a rename as a cell removed and a cell added; the project's equivalence check of the metal layout (make lane-metal-equivalence) proves the partition equal to its RTL"
 
 [[allow]]
 what = "latch"
