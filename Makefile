@@ -1164,25 +1164,33 @@ $(LANE_METAL)/final.gds: $(LANE_METAL)/metal.hash $(LANE_ECO)/final.gds
 
 # Prove the metal ECO'd partition equal to its doubly patched RTL, as for the
 # routed partition.  The sign-off command cannot pair the flag with its spare
-# flop by name, so this proof stands for it (the [[retimed]] entry).
+# flop by name, so this proof stands for it (the [[retimed]] entry).  The copy
+# of the netlist that the proof reads gives the spare flop its register's name,
+# since a search for an unnamed register pair ran past half an hour.
 .PHONY: lane-metal-equivalence lane-metal-equivalence-fault
 lane-metal-equivalence: $(LANE_METAL)/equivalence/passed
 
 $(LANE_METAL)/equivalence/passed: $(LANE_METAL)/final.gds $(LANE_METAL)/synth.v
 	@echo "Equivalence of the metal ECO'd chroma_lane"
 	@mkdir -p $(LANE_METAL)/equivalence
-	EQ_DB=$(LANE_METAL_RESULTS)/6_final.odb EQ_NETLIST=$(LANE_METAL)/equivalence/final_noscan.v EQ_REMOVE_PORTS="scan_out*" EQ_DROP_CELLS="scan_lockup_* scan_out_gate_* scan_out_buffer_*" \
+	EQ_DB=$(LANE_METAL_RESULTS)/6_final.odb EQ_NETLIST=$(LANE_METAL)/equivalence/layout_noscan.v EQ_REMOVE_PORTS="scan_out*" EQ_DROP_CELLS="scan_lockup_* scan_out_gate_* scan_out_buffer_*" \
 	  $(PNR) flow/common/equivalence_netlist.tcl > $(LANE_METAL)/equivalence/netlist.log 2>&1
+	sed 's/\bspare_c05_02_dffhqn_0 /\\u_fetch_pipe.dm_valid$$_DFFE_PP_ /' $(LANE_METAL)/equivalence/layout_noscan.v > $(LANE_METAL)/equivalence/final_noscan.v
+	test $$(grep -c 'u_fetch_pipe.dm_valid' $(LANE_METAL)/equivalence/final_noscan.v) -eq 1
 	$(call equivalence_check,$(LANE_METAL)/equivalence,chroma_lane,$(METAL_LANE_RTL),$(LANE_METAL)/equivalence/final_noscan.v,$(CELL_LIBS) $(MACRO_LIBS),clk_core,scan_en:0 scan_mode:0,scan_out,$(LANE_METAL)/stages,rst_core_n:0,32)
 	touch $@
 
 # The same proof against release 1.2's RTL, which lacks the flag, must fail
+.PHONY: lane-metal-equivalence-planted
 lane-metal-equivalence-fault: $(LANE_METAL)/equivalence/passed
-	@mkdir -p $(LANE_METAL)/equivalence_fault
-	cp $(LANE_METAL)/equivalence/final_noscan.v $(LANE_METAL)/equivalence_fault/final_noscan.v
-	@if $(call equivalence_check,$(LANE_METAL)/equivalence_fault,chroma_lane,$(LANE_RTL),$(LANE_METAL)/equivalence_fault/final_noscan.v,$(CELL_LIBS) $(MACRO_LIBS),clk_core,scan_en:0 scan_mode:0,scan_out,$(LANE)/stages,rst_core_n:0,32); \
+	@if $(MAKE) --no-print-directory lane-metal-equivalence-planted; \
 	then echo "FAIL: the metal layout passed against release 1.2's RTL"; exit 1; \
 	else echo "the proof failed against release 1.2's RTL, as it must"; fi
+
+lane-metal-equivalence-planted:
+	@mkdir -p $(LANE_METAL)/equivalence_fault
+	cp $(LANE_METAL)/equivalence/final_noscan.v $(LANE_METAL)/equivalence_fault/final_noscan.v
+	$(call equivalence_check,$(LANE_METAL)/equivalence_fault,chroma_lane,$(LANE_RTL),$(LANE_METAL)/equivalence_fault/final_noscan.v,$(CELL_LIBS) $(MACRO_LIBS),clk_core,scan_en:0 scan_mode:0,scan_out,$(LANE)/stages,rst_core_n:0,32)
 
 LANE_METAL_VIEW_LEF  := $(LANE_METAL)/chroma_lane.lef
 LANE_METAL_VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(LANE_METAL)/chroma_lane_$(corner).lib)
