@@ -225,9 +225,10 @@ limits, errors and mode changes. Its three faults were fixed before the ECO was 
        ``0x4353_0002``. A spare's instance name pairs with no register of the RTL.
      - high
      - each level has a metal configuration and design file of its own, whose ``files.synth`` is the synthesis of
-       that level's doubly patched copy; the used spare flop is renamed ``u_fetch_pipe.dm_valid$_DFFE_PP_``, its
-       synthesized name
-     - ``equiv``, ``rtl`` and ``gatesim`` pass on both metal configurations
+       that level's doubly patched copy; the used spare flop keeps its name, because the command counted a rename
+       as a cell removed and one added, and the register is listed under [[retimed]] with the project's own proof
+     - ``equiv``, ``rtl`` and ``gatesim`` pass on both metal configurations, and ``make lane-metal-equivalence``
+       proves the metal partition equal to its RTL
    * - M3
      - Rerouting each touched net whole moves neighbours and clock trunks. Release 1.2's spare ECO rerouted 26 nets
        beside its tie nets and moved the worst flat output path by 8 ps. No cell may be added or resized to win back a

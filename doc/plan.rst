@@ -448,7 +448,10 @@ The flag's D pin takes ``scan_en ? SI : next`` through a NAND2 and an OAI21, and
 of the partition between ``u_cclm_unit.describe3_valid`` and ``u_fetch_pipe.stage4_data[110]``, which share its clock
 leaf (``clknet_leaf_137_clk_core``, with no port flop). The leg passes the data true, and the flop's QN drives the
 next SI, so the chain's polarity past it flips. The project's scan walk follows the leg that the plan lists. The
-spare flop is renamed ``u_fetch_pipe.dm_valid$_DFFE_PP_``, its synthesized name, which costs no mask.
+spare flop keeps its name (``spare_c05_02_dffhqn_0``): a rename to the synthesized register's name costs no mask, but
+the sign-off command counts it as a cell removed and a cell added. The partition's metal configuration lists the
+register under [[retimed]] instead, and ``make lane-metal-equivalence`` proves the metal layout equal to its RTL,
+with the spare flop given the register's name in the proof's copy of the netlist.
 
 Masks
 ~~~~~

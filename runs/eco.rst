@@ -305,3 +305,95 @@ Each figure is the worst port of its group, with and without the credit. The wor
 ``fetch_rsp_data[550]`` in both releases. The scan outputs are held low by ``scan_mode`` in these modes, so no path
 reaches them. The sign-off command still times the outputs with the credit, and the check was not run at FF, where
 only hold is checked and the output budgets have no minimum above 0.
+
+Metal ECO of release 1.3
+------------------------
+
+Release 1.3 builds PARAMS bit 158 in the partition and CONTROL bit 1 with ID ``0x4353_0003`` at the top from release
+1.2's spares, with no cell added, removed, resized or moved (plan, section Metal ECO of release 1.3). ``make
+lane-metal`` and ``make stage-metal`` each take under a minute on release 1.2's routed databases, and rebuilt the
+same DEF twice in a row (partition ``d8b5becf3755`` at commit 8be5f6b).
+
+=========  ======  ========  ============  ===========  ==========  ===================================
+level      spares  new nets  routed whole  with branch  new wiring  routing findings on touched nets
+=========  ======  ========  ============  ===========  ==========  ===================================
+partition  8       8         17            6            M1 to M4    0
+top        8       8         14            8            M1 to M4    0
+=========  ======  ========  ============  ===========  ==========  ===================================
+
+Routed whole counts the new nets, the tie nets and the start nets that lose a pin (one of them, ``_19581_``, keeps no
+load and loses its wiring). M1 is only the via cells' bottom enclosure and patches at the pins.
+
+Three attempts were needed to route only the new connections:
+
+1. A gaining net's old wiring was dropped in the scratch session and routed from its nearest old load. The new
+   wiring of ``net1169`` and of a tie net then crossed old wiring of other gaining nets, which the scratch session
+   did not hold, and the flow's extraction stopped on two shorts (``RCX-0577``).
+2. Holding that wiring as the net's own special wiring, but not over the anchor pin, routed without findings in the
+   scratch session, but the sign-off command's routing check found a V1 cut short at the anchor pins of ``_25172_``
+   and ``net2743``, where the new via cut into the old one, and an end-of-line keep-out on M4 between ``_25172_``
+   and ``net1122``, which the router does not check against special wiring.
+3. The branch now starts from the old segment on M2 to M4 nearest the new pins, which the scratch session makes a
+   pin of the net, and every touched net's surroundings are checked by the router's rule check after the splice.
+   That check found 54 findings on a planted short and none on either level. The command's routing check passed.
+   Its parasitics check then found ``_03898_`` partly unextracted: extraction joins paths only at their points, and
+   the branch joined the middle of an old segment. The splice now splits that segment at the joint and drops the
+   branch's retrace of it, and the parasitics check passed (partition, ``--only parasitics,routing``).
+
+The top's first plan moved the D pin of ``access_rdata[0]`` off its start net, whose wiring runs on M5 and M6, and
+[frozen] found V4, M5, V5 and M6 changed there. The plan now gates one term on M3 further up the cone instead, and
+[frozen] passed 18 of 18 at the top and 19 of 19 in the partition.
+
+The first plan renamed the spare flop to ``u_fetch_pipe.dm_valid$_DFFE_PP_``. [frozen] passed with that name under
+``except``, but the goals failed with ``cells_removed: 1`` and ``cells_added: 1``, since the command counts a rename as
+both. The flop now keeps its name, the configuration lists the register under [[retimed]], and ``make
+lane-metal-equivalence`` proves the metal partition equal to the doubly patched RTL. With the flop's spare name, the
+proof was still searching after 32 minutes and was stopped; with the register's name given to it in the proof's
+copy of the netlist, it ended EQUIVALENT in about a minute. The planted run against release 1.2's RTL
+(``make lane-metal-equivalence-fault``) was still searching after 30 minutes and was stopped, so the proof's failure on
+that input was not seen.
+
+The pictures mark the used spares in red, the nets routed whole in the first highlight colour and the nets that
+gained a branch, shown whole, in the second (runs/chroma_lane_metal.png, runs/chroma_stage_metal.png, ``make
+metal-pictures``).
+
+Development sign-off of release 1.3 (metal-dev-1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command ran with ``--record`` on both metal configurations in the working tree, not from a clean
+checkout, to write their rows of runs/signoff.csv. The two levels ran side by side to save time, so the top's
+``power``, ``ir`` and ``levels`` checks found no partition report yet and failed; they were run again with ``--only
+power,ir,levels --record`` after the partition had passed.
+
+======================  ========  ====================================================================================
+configuration           commit    result
+======================  ========  ====================================================================================
+``chroma_lane_metal``   cec418d   SIGNOFF PASS, 29 checks (not applicable: antenna, rebuilt, levels, faults, record);
+                                  setup +20.8 ps, hold +8.0 ps; cells added, removed, resized and moved 0, nets
+                                  rerouted 23; mutants 26 of 30 and 19 of 20, as in release 1.2
+``chroma_stage_metal``  8be5f6b   28 checks passed, power, ir and levels failed for want of the partition's report;
+                                  setup +10.1 ps, hold +7.0 ps; cells 0, nets rerouted 22; gatesim 24 of 24, faults
+                                  10 of 10, mutants 27 of 30 and 20 of 20
+``chroma_stage_metal``  be3325c   ``--only power,ir,levels``: all three passed, 697.9 mW
+======================  ========  ====================================================================================
+
+The top's layout and the partition's views are the same in both commits: the partition changed only by the name
+that its spare flop keeps, and the top's DEF kept its content hash (``19e3e6c2c80c``). Every own check of ``make
+signoff`` passed on the metal layouts with these runs' parasitics:
+
+==================================  ====================================================================================
+check                               result
+==================================  ====================================================================================
+flat timing                         setup +8.7 ps at SS, hold +7.0 ps at FF; outputs without the common-path credit
+                                    +2.1 ps worst (``fetch_rsp_data[550]``), with the credit +13.4 ps
+clock report                        pass at SS and FF
+drop sums                           VDD 1.70%, VSS 1.67% (lane 0.57% and 0.66%, top 1.13% and 1.01%, own solver)
+SLVT share                          2.9% of 342,415 cells
+scan shift                          partition chain 3 has 1,701 flops through the spare flop; top chains 10,234 to
+                                    10,249 flops, all shifted
+four-state, layout targets          pass
+metal equivalence                   EQUIVALENT (``make lane-metal-equivalence``)
+==================================  ====================================================================================
+
+CI on a clean clone of be3325c with an empty home passed 13 of 13 steps in 961 s, the lock, design and bench checks
+of both metal configurations among them.

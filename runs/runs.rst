@@ -84,6 +84,14 @@ clean-signoff-5             17b6513    ``make signoff``,    +10.2     0         
                                        both ECO                                                                      every own check
                                        configurations                                                                passed (Clean-
                                                                                                                      checkout sign-off)
+lane-metal-1                cec418d    metal ECO on the     +20.8     0          +8.0 (FF)    none            0      8 spares used, 23
+                                       release 1.2 lane,                                                             nets rerouted, none
+                                       sign-off                                                                      moved (Metal ECO of
+                                                                                                                     release 1.3)
+stage-metal-1               8be5f6b    metal ECO on the     +10.1     0          +7.0 (FF)    none            0      8 spares used, 22
+                                       release 1.2 top,                                                              nets rerouted; flat
+                                       sign-off                                                                      setup +8.7 ps, hold
+                                                                                                                     +7.0 ps
 ==========================  =========  ===================  ========  =========  ===========  ==============  =====  ====================
 
 Run lane-synth-ds4 synthesized a copy of the frozen RTL with ``DS_WIDTH`` set to 4, only to size that setting. It

@@ -33,6 +33,23 @@ chroma_lane_eco,setup_slack_ns,0.020844
 chroma_lane_eco,synth_cells,38603
 chroma_lane_eco,timed_endpoints,86021
 chroma_lane_eco,wire_length_um,406117
+chroma_lane_metal,bench_ctu_luma_cycles,512
+chroma_lane_metal,bench_cycles,13351
+chroma_lane_metal,bench_fetch_cycles_per_response,1
+chroma_lane_metal,bench_fetch_latency_cycles,6
+chroma_lane_metal,bench_mbist_cycles,2708
+chroma_lane_metal,cell_area_um2,9155.31
+chroma_lane_metal,core_area_um2,27411.3
+chroma_lane_metal,die_area_um2,28175.6
+chroma_lane_metal,excepted_endpoints,0
+chroma_lane_metal,exceptions,4
+chroma_lane_metal,hold_slack_ns,0.00796
+chroma_lane_metal,period_ns,0.84175
+chroma_lane_metal,power_mw,115.906
+chroma_lane_metal,setup_slack_ns,0.020782
+chroma_lane_metal,synth_cells,38640
+chroma_lane_metal,timed_endpoints,86024
+chroma_lane_metal,wire_length_um,406220
 chroma_stage,bench_ctu_luma_cycles,512
 chroma_stage,bench_cycles,13287
 chroma_stage,bench_fetch_cycles_per_response,1
@@ -69,3 +86,21 @@ chroma_stage_eco,setup_slack_ns,0.010165
 chroma_stage_eco,synth_cells,1360
 chroma_stage_eco,timed_endpoints,15023
 chroma_stage_eco,wire_length_um,151326
+chroma_stage_metal,bench_ctu_luma_cycles,512
+chroma_stage_metal,bench_cycles,13351
+chroma_stage_metal,bench_fetch_cycles_per_response,1
+chroma_stage_metal,bench_fetch_latency_cycles,6
+chroma_stage_metal,bench_mbist_cycles,2708
+chroma_stage_metal,cell_area_um2,977.429
+chroma_stage_metal,core_area_um2,193256
+chroma_stage_metal,die_area_um2,194366
+chroma_stage_metal,excepted_endpoints,698
+chroma_stage_metal,exceptions,15
+chroma_stage_metal,hold_slack_ns,0.006973
+chroma_stage_metal,max_delays_ns,7.57575
+chroma_stage_metal,period_ns,0.84175
+chroma_stage_metal,power_mw,697.943
+chroma_stage_metal,setup_slack_ns,0.010071
+chroma_stage_metal,synth_cells,1357
+chroma_stage_metal,timed_endpoints,15023
+chroma_stage_metal,wire_length_um,151572
