@@ -372,3 +372,52 @@ clean-signoff-3's build:
   PASS  mutants      2 of 2 items passed, 1261 s
   PASS  faults       9 of 9 items passed, 2689 s
   SIGNOFF PARTIAL chroma_stage (not signed off): 6 passed; not run: lock, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routi
+
+Development sign-off of release 1.3 (metal-dev-1)
+-------------------------------------------------
+
+The partition's metal configuration at commit cec418d, ``signoff run --record`` in the working tree:
+
+::
+
+  PASS  frozen       19 of 19 items passed, 194 s
+  PASS  lvs          7 of 7 items passed, 348 s
+  PASS  equiv        6 of 6 items passed, 372 s
+  PASS  slack        54 of 54 items passed, 766 s
+  PASS  routing      6 of 6 items passed, 799 s
+  PASS  drc          3 of 3 items passed, 2497 s
+  PASS  gatesim      24 of 24 items passed, 2988 s
+  PASS  mutants      2 of 2 items passed, 3128 s
+  PASS  rtl          7 of 7 items passed, 3298 s
+  PASS  goals        9 of 9 items passed, 0 s
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS chroma_lane_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The top's metal configuration at commit 8be5f6b, run beside the partition, so that its power, ir and levels checks
+found no partition report:
+
+::
+
+  PASS  frozen       18 of 18 items passed, 70 s
+  PASS  slack        54 of 54 items passed, 73 s
+  PASS  equiv        6 of 6 items passed, 217 s
+  PASS  rtl          6 of 6 items passed, 495 s
+  ERROR power        0 of 1 items passed, 586 s
+  ERROR ir           0 of 1 items passed, 586 s
+  PASS  gatesim      24 of 24 items passed, 629 s
+  PASS  lvs          7 of 7 items passed, 922 s
+  PASS  mutants      2 of 2 items passed, 1723 s
+  PASS  drc          3 of 3 items passed, 4026 s
+  ERROR levels       0 of 1 items passed, 0 s
+  PASS  goals        10 of 10 items passed, 0 s
+  PASS  faults       10 of 10 items passed, 1824 s
+  SIGNOFF FAIL chroma_stage_metal (not signed off): 28 passed; failed: power, ir, levels; not applicable: antenna, re
+
+The same checks again at commit be3325c, after the partition had passed, ``--only power,ir,levels --record``:
+
+::
+
+  PASS  power        4 of 4 items passed, 146 s
+  PASS  ir           2 of 2 items passed, 377 s
+  PASS  levels       1 of 1 items passed, 0 s
+  SIGNOFF PARTIAL chroma_stage_metal (not signed off): 3 passed; not applicable: r
