@@ -60,3 +60,21 @@ simulate_gates = $(call simulate,$(1)) $(SIM_GATE_FLAGS)
 # Two states from a random start inside one module, the rest from X.
 # $(1) testbench top, $(2) seed, $(3) module of the random start
 simulate_random = $(call simulate,$(1)) --two-state=random:$(2) --two-state-module $(3)
+
+# Prove a copy of a passed proof's netlist with a planted wiring fault.
+# $(1) passed proof's folder, $(2) RTL, $(3) stages folder, $(4) two INSTANCE/PIN to swap
+define equivalence_planted
+	rm -rf $(1)_fault && mkdir -p $(1)_fault
+	python3 scripts/swap_pins.py $(1)/final_noscan.v $(1)_fault/final_noscan.v $(foreach pin,$(4),'$(pin)')
+	$(call equivalence_check,$(1)_fault,chroma_lane,$(2),$(1)_fault/final_noscan.v,$(CELL_LIBS) $(MACRO_LIBS),clk_core,scan_en:0 scan_mode:0,scan_out,$(3),rst_core_n:0,32)
+endef
+
+# Run that proof and require the checker's verdict of a difference: a
+# time-out, an error or an undecided proof is not one.
+# $(1) passed proof's folder, $(2) target of the planted proof
+define equivalence_fault
+	-$(MAKE) --no-print-directory $(2)
+	@grep -q "Verdict: NOT-EQUIVALENT" $(1)_fault/run.log \
+	  || { echo "FAIL: the proof gave no verdict of a difference on the planted fault"; exit 1; }
+	@echo "the proof found the planted fault, as it must"
+endef
