@@ -143,7 +143,7 @@ rows 4 to 7. Sample ``(i, j)`` of the beat (column ``i`` 0 to 7, row ``j`` 0 to 
 
 Both beats of a block carry the same header but for ``beat``, and beat 1 follows beat 0 with no other luma beat between.
 A CTU's header fields ``ctu_x``, ``top`` and ``rlast`` are the same in all its beats. Blocks outside the picture are not
-sent.
+sent. Every CTU row ends with a CTU that has ``rlast`` set. To abandon a picture, reset the core or run MBIST.
 
 The lane downsamples each block with the six-tap filter
 
@@ -163,8 +163,9 @@ Bank hand-over and ingest rate
 
 The chroma side works on CTU ``c`` while the luma side ingests a later one. The lane counts CTUs on both sides from reset:
 the luma side's CTU ends with its ``clast`` beat 1, and the chroma side's CTU ends with the write-back beat that has
-``last`` set. The lane takes the first beat of luma CTU ``k`` only after the chroma side has ended CTU ``k-2``, so luma
-runs at most two CTUs ahead. Within a CTU, ``luma_ready`` is high in every cycle but in these cases:
+``last`` set. The lane takes the first beat of luma CTU ``k`` only after the chroma side has ended CTU ``k-2``, from the
+second edge after that beat, so luma runs at most two CTUs ahead. Within a CTU, ``luma_ready`` is high in every cycle
+but in these cases:
 
 * the mode merge buffer is full and a half word waits for its read-modify-write: a half that finds neither its partner
   nor a free entry among the eight, where entries of the previous CTU still wait for their flush at the start of a CTU
@@ -195,7 +196,8 @@ beat, one component per beat.
 ==============  =======  ============================================================================
 
 A block of height 2 writes its right column as one half-group beat. Every block writes its whole bottom row and its whole
-right column. A block's right-column beats are sent in increasing row order. ``last`` rides on a real beat.
+right column. A block's right-column beats are sent in increasing row order for each component. ``last`` rides on a
+real beat.
 
 ``wb_ready`` is high in every cycle but in these cases:
 
@@ -216,7 +218,10 @@ A fetch request is answered exactly ``L = 6`` cycles after it is accepted: a req
 ``fetch_rsp_valid`` high, with its tag and data, from a flip-flop loaded at edge ``t+6``. ``fetch_req_ready`` is high in
 every cycle but while one of these holds:
 
-* the luma side has not yet ended the chroma side's current CTU ``c`` (all its dsY and modes stored);
+* the luma side has not yet ended the chroma side's current CTU ``c`` (all its dsY and modes stored). If the chroma
+  side is already in ``c`` when the lane takes the final beat of ``c`` (its ``clast`` beat 1) at edge ``t``, and the
+  ring does not hold that beat, ``fetch_req_ready`` rises at edge ``t+5`` when no mode merge entry of the CTU waits for
+  its flush, and by edge ``t+68`` when entries wait;
 * the chroma side's CTU lies outside the first CTU row and the above row has not yet arrived far enough (see Lane ring);
 * reset, and MBIST from the request on.
 
@@ -375,8 +380,9 @@ Then with ``diff = maxY - minY``: if ``diff`` is 0, ``a = 0``, ``k = 0``, ``b = 
 before ``PARAMS``. Otherwise bits 157:8 and 159 are 0. The DM mode is valid in either case once a ``TOP`` index 0 of the
 block has been accepted. Before the first ``TOP`` index 0 after a reset the DM mode is undefined and bit 158 reads 0
 (metal ECO of release 1.3). An MBIST run counts as a reset here, and a ``TOP`` index 0 accepted after the ``PARAMS`` is
-not seen, by bit 158 as by the DM mode. A ``CORNER`` or ``LUMA`` between the segments does not break the order, and
-repeated ``PARAMS`` stay valid.
+not seen, by bit 158 as by the DM mode. Any request but a ``TOP`` or ``LEFT`` between the segments does not break the
+order (a ``PARAMS`` there returns no sets), and repeated ``PARAMS`` stay valid. A segment out of this order, a repeat
+included, makes the block's later ``PARAMS`` invalid (a ``TOP`` index 0 starts a new block).
 
 Lane ring
 ---------
@@ -411,8 +417,8 @@ Register target
 
 The register port is a four-phase handshake on ``clk_reg``. You raise ``reg_req`` with ``reg_we``, ``reg_addr`` and
 ``reg_wdata`` stable, wait for ``reg_ack``, take ``reg_rdata`` while ``reg_ack`` is high, lower ``reg_req``, and wait for
-``reg_ack`` to fall before the next request. The registers live in the core domain, so an access takes a few
-``clk_reg`` cycles.
+``reg_ack`` to fall before the next request. For a write, ``reg_rdata`` has no meaning. The registers live in the core
+domain, so an access takes a few ``clk_reg`` cycles.
 
 =========  ==========  ======  =============================================================================
 address    name        access  meaning
@@ -459,9 +465,9 @@ Writing CONTROL bit 0 starts a run, and BUSY rises. The controller then:
 6. clears every lane's functional state, as a core reset does, and then lowers ``mbist_in_active`` and
    ``mbist_in_hold``.
 
-BUSY then falls, DONE rises, FAIL shows whether any flag is set, and ``mbist_done`` and ``mbist_fail`` follow DONE and
-FAIL. The memory contents are lost, so the encoder restarts at a picture. A run takes about 2,710 core cycles with idle lanes, and waits as long as a lane has an accepted fetch
-unanswered.
+BUSY falls at the edge at which DONE rises, FAIL shows whether any flag is set, and ``mbist_done`` and ``mbist_fail`` are
+DONE and FAIL themselves. The memory contents are lost, so the encoder restarts at a picture. A run takes about 2,710
+core cycles with idle lanes, and waits as long as a lane has an accepted fetch unanswered.
 
 Since the metal ECO of release 1.3 you can clear DONE and FAIL without a run. A write of CONTROL with bit 1 set while no
 run is BUSY clears both, so ``mbist_done`` and ``mbist_fail`` fall. FAIL0 to FAIL3, FAILSUM and CYCLES keep their
