@@ -348,9 +348,21 @@ STAGE_ECO_GUARD  ?= 80
 STAGE_ECO_GUARD_MARGIN ?= 6
 STAGE_ECO_BUFFER := BUFx2_ASAP7_75t_L
 STAGE_ECO_SMALL_BUFFER := BUFx2_ASAP7_75t_L
+# The ECO reads the shift constraints with scan_en held high, as they stood
+# when release 1.1 was laid out, so that make rebuilds that layout; the
+# sign-off command times scan_en on it in shift.
+STAGE_ECO_SHIFT_SDC := $(STAGE)/eco/chroma_stage_shift.sdc
+stage_eco_sdc = $(if $(filter shift,$(1)),$(STAGE_ECO_SHIFT_SDC),constraints/chroma_stage_$(1).sdc)
+
+$(STAGE_ECO_SHIFT_SDC): constraints/chroma_stage_shift.sdc
+	@mkdir -p $(dir $@)
+	sed -e '/^set_case_analysis 1 \[get_ports scan_mode\]$$/a set_case_analysis 1 [get_ports scan_en]' \
+	    -e '/^budget_inputs .*get_ports scan_en\]/d' $< > $@
+	test $$(grep -c 'get_ports scan_en' $@) -eq 1
+
 # $(1) mode, $(2) corner
 stage_eco = ECO_LIBS="$(call corner_libs,$(2)) $(MACRO_LIBS) $(PROJECT_ROOT)/$(LANE)/chroma_lane_$(2).lib" \
-  ECO_DB=$(STAGE_RESULTS)/6_1_fill.odb ECO_SDC=constraints/chroma_stage_$(1).sdc \
+  ECO_DB=$(STAGE_RESULTS)/6_1_fill.odb ECO_SDC=$(call stage_eco_sdc,$(1)) \
   ECO_OUT=$(STAGE_RESULTS)/6_1_eco_$(1).odb ECO_REPORT=$(STAGE)/eco/$(1)_$(2).txt \
   ECO_MARGIN=$(STAGE_ECO_MARGIN) ECO_BUFFER=$(STAGE_ECO_BUFFER) ECO_MAX_CELLS=4 \
   ECO_SETUP_GUARD=$(STAGE_ECO_GUARD) ECO_GUARD_MARGIN=$(STAGE_ECO_GUARD_MARGIN) ECO_SMALL_BUFFER=$(STAGE_ECO_SMALL_BUFFER) \
@@ -360,14 +372,14 @@ stage_eco = ECO_LIBS="$(call corner_libs,$(2)) $(MACRO_LIBS) $(PROJECT_ROOT)/$(L
 
 # $(1) mode
 stage_setup_eco = ECO_LIBS="$(call corner_libs,SS) $(MACRO_LIBS) $(PROJECT_ROOT)/$(LANE)/chroma_lane_SS.lib" \
-  ECO_DB=$(STAGE_RESULTS)/6_1_fill.odb ECO_SDC=constraints/chroma_stage_$(1).sdc \
+  ECO_DB=$(STAGE_RESULTS)/6_1_fill.odb ECO_SDC=$(call stage_eco_sdc,$(1)) \
   ECO_OUT=$(STAGE_RESULTS)/6_1_setup_$(1).odb ECO_REPORT=$(STAGE)/eco/setup_$(1).txt \
   ECO_SETUP_MARGIN=$(STAGE_SETUP_MARGIN) ECO_MAX_SWAPS=$(STAGE_SETUP_SWAPS)
 
 $(STAGE)/eco.hash: $(STAGE)/route.hash FORCE
 	$(call content_hash,$@,$(STAGE)/route.hash $(STAGE_ECO_FILES),$(STAGE_SETUP_MODES) $(STAGE_SETUP_MARGIN) $(STAGE_SETUP_SWAPS) $(STAGE_ECO_MODES) $(STAGE_ECO_MARGIN) $(STAGE_ECO_GUARD) $(STAGE_ECO_GUARD_MARGIN) $(STAGE_ECO_BUFFER) $(STAGE_ECO_SMALL_BUFFER))
 
-$(STAGE)/final.gds: $(STAGE)/eco.hash $(LANE)/final.gds | $(STAGE_RESULTS)/5_route.odb
+$(STAGE)/final.gds: $(STAGE)/eco.hash $(LANE)/final.gds $(STAGE_ECO_SHIFT_SDC) | $(STAGE_RESULTS)/5_route.odb
 	@echo "Final layout of chroma_stage"
 	$(STAGE_ORFS) do-6_1_fill do-6_1_fill.sdc
 	@mkdir -p $(STAGE)/eco
@@ -747,7 +759,8 @@ $(FLAT)/estimate/chroma_stage.spef: $(STAGE)/placed.v
 
 # Setup and hold at SS, hold at FF, for every mode; the table is summary.txt,
 # and outputs.txt has the output slack without the common-path credit in func
-# and mbist at SS
+# and mbist at SS.  Each shift session also reads the worst paths from
+# scan_en and fails if none is timed.
 flat-timing: $(FLAT_ESTIMATES)
 	@mkdir -p $(FLAT)/timing
 	@rm -f $(FLAT)/timing/summary.txt $(FLAT)/timing/outputs.txt
@@ -802,11 +815,12 @@ flat-path: $(FLAT_ESTIMATES)
 # The outputs fault runs in func instead: every output budget grows by the
 # unchanged run's worst output slack without the common-path credit plus 5 ps.
 FLAT_FAULT    := $(FLAT)/fault
-FLAT_FAULTS   := period spef netlist parasitics constraints outputs
+FLAT_FAULTS   := period spef netlist parasitics constraints outputs enable
 flat_fault_sdc    = constraints/chroma_stage_shift.sdc
 flat_fault_sdc_period      = $(FLAT_FAULT)/shift_1ns.sdc
 flat_fault_sdc_constraints = constraints/chroma_stage_shift.sdc $(FLAT_FAULT)/clock_constant.sdc
 flat_fault_sdc_outputs     = $(FLAT_FAULT)/func_late.sdc
+flat_fault_sdc_enable      = constraints/chroma_stage_shift.sdc $(FLAT_FAULT)/enable_constant.sdc
 flat_fault_mode_outputs    = func
 flat_fault_spef   = $(call flat_lane_spef,SS)
 flat_fault_spef_spef       = $(FLAT_FAULT)/absent.spef
@@ -817,6 +831,7 @@ flat_fault_message_netlist     = FAIL partition u_lane0 is missing or not linked
 flat_fault_message_parasitics  = FAIL .* drivers with loads lack parasitics
 flat_fault_message_constraints = FAIL .* unconstrained endpoints
 flat_fault_message_outputs     = FAIL output slack without the common-path credit
+flat_fault_message_enable      = FAIL no setup path from scan_en
 flat_fault_session = $(call flat_session,chroma_stage,SS,$(or $(flat_fault_sdc_$(1)),$(flat_fault_sdc)),$(if $(filter netlist,$(1)),,$(FLAT_LANE_NETLIST)) $(FLAT_STAGE_NETLIST),$(call flat_stage_spef,SS),$(or $(flat_fault_spef_$(1)),$(flat_fault_spef)),$(FLAT_UNCONSTRAINED),$(FLAT_CLOCK_TREE)) \
   FLAT_MODE=$(or $(flat_fault_mode_$(1)),shift) FLAT_CHECKS="setup hold" FLAT_OUT=$(FLAT_FAULT)/$(1)
 
@@ -826,6 +841,8 @@ flat-timing-fault: $(FLAT_ESTIMATES)
 	  constraints/chroma_stage_shift.sdc > $(FLAT_FAULT)/shift_1ns.sdc
 	printf '%s\n' '# Planted fault: a constant on the register clock' 'set_case_analysis 0 [get_ports clk_reg]' \
 	  > $(FLAT_FAULT)/clock_constant.sdc
+	printf '%s\n' '# Planted fault: the scan enable held high again' 'set_case_analysis 1 [get_ports scan_en]' \
+	  > $(FLAT_FAULT)/enable_constant.sdc
 	awk '/^\*D_NET/ {count++; drop = count % 2 == 0} !drop {print} /^\*END/ {drop = 0}' $(call flat_lane_spef,SS) \
 	  > $(FLAT_FAULT)/half.spef
 	rm -f $(FLAT_FAULT)/absent.spef
@@ -1000,6 +1017,39 @@ $(LANE_ECO)/final.gds: $(LANE_ECO)/spares.hash $(LANE)/final.gds
 	cp $(LANE_ECO_RESULTS)/6_final.def $(LANE_ECO)/final.def
 	cp $(LANE_ECO_RESULTS)/6_final.v $(LANE_ECO)/final.v
 	cp $(LANE_ECO_RESULTS)/6_final.gds $@
+
+# Each proof of a routed partition must find a difference on a copy of its
+# netlist with the D wires of two flops swapped.  The flops are the ready
+# flags of luma ingest and fetch, which part just after reset: a fault that
+# shows only after a fetch, as one in the metal ECO's own gates does, lies
+# over 500 cycles deep and left the search undecided after 30 minutes.
+EQUIVALENCE_FAULT_PINS := u_luma_ingest.luma_ready$$_DFF_P_/D u_fetch_pipe.fetch_req_ready$$_DFF_P_/D
+
+.PHONY: lane-equivalence-final-fault lane-equivalence-final-planted lane-eco-equivalence-fault lane-eco-equivalence-planted
+lane-equivalence-final-fault: $(LANE)/equivalence_final/passed
+	$(call equivalence_fault,$(LANE)/equivalence_final,lane-equivalence-final-planted)
+
+lane-equivalence-final-planted:
+	$(call equivalence_planted,$(LANE)/equivalence_final,$(LANE_RTL),$(LANE)/stages,$(EQUIVALENCE_FAULT_PINS))
+
+lane-eco-equivalence-fault: $(LANE_ECO)/equivalence/passed
+	$(call equivalence_fault,$(LANE_ECO)/equivalence,lane-eco-equivalence-planted)
+
+lane-eco-equivalence-planted:
+	$(call equivalence_planted,$(LANE_ECO)/equivalence,$(LANE_RTL),$(LANE)/stages,$(EQUIVALENCE_FAULT_PINS))
+
+# Prove release 1.2's partition, whose ECO adds only spare cells, equal to the
+# RTL, as for the routed partition
+.PHONY: lane-eco-equivalence
+lane-eco-equivalence: $(LANE_ECO)/equivalence/passed
+
+$(LANE_ECO)/equivalence/passed: $(LANE_ECO)/final.gds $(LANE)/synth.v
+	@echo "Equivalence of the ECO'd chroma_lane"
+	@mkdir -p $(LANE_ECO)/equivalence
+	EQ_DB=$(LANE_ECO_RESULTS)/6_final.odb EQ_NETLIST=$(LANE_ECO)/equivalence/final_noscan.v EQ_REMOVE_PORTS="scan_out*" EQ_DROP_CELLS="scan_lockup_* scan_out_gate_* scan_out_buffer_*" \
+	  $(PNR) flow/common/equivalence_netlist.tcl > $(LANE_ECO)/equivalence/netlist.log 2>&1
+	$(call equivalence_check,$(LANE_ECO)/equivalence,chroma_lane,$(LANE_RTL),$(LANE_ECO)/equivalence/final_noscan.v,$(CELL_LIBS) $(MACRO_LIBS),clk_core,scan_en:0 scan_mode:0,scan_out,$(LANE)/stages,rst_core_n:0,32)
+	touch $@
 
 LANE_ECO_VIEW_LEF  := $(LANE_ECO)/chroma_lane.lef
 LANE_ECO_VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(LANE_ECO)/chroma_lane_$(corner).lib)
@@ -1180,17 +1230,13 @@ $(LANE_METAL)/equivalence/passed: $(LANE_METAL)/final.gds $(LANE_METAL)/synth.v
 	$(call equivalence_check,$(LANE_METAL)/equivalence,chroma_lane,$(METAL_LANE_RTL),$(LANE_METAL)/equivalence/final_noscan.v,$(CELL_LIBS) $(MACRO_LIBS),clk_core,scan_en:0 scan_mode:0,scan_out,$(LANE_METAL)/stages,rst_core_n:0,32)
 	touch $@
 
-# The same proof against release 1.2's RTL, which lacks the flag, must fail
+# The same proof on a copy with the planted fault must find a difference
 .PHONY: lane-metal-equivalence-planted
 lane-metal-equivalence-fault: $(LANE_METAL)/equivalence/passed
-	@if $(MAKE) --no-print-directory lane-metal-equivalence-planted; \
-	then echo "FAIL: the metal layout passed against release 1.2's RTL"; exit 1; \
-	else echo "the proof failed against release 1.2's RTL, as it must"; fi
+	$(call equivalence_fault,$(LANE_METAL)/equivalence,lane-metal-equivalence-planted)
 
 lane-metal-equivalence-planted:
-	@mkdir -p $(LANE_METAL)/equivalence_fault
-	cp $(LANE_METAL)/equivalence/final_noscan.v $(LANE_METAL)/equivalence_fault/final_noscan.v
-	$(call equivalence_check,$(LANE_METAL)/equivalence_fault,chroma_lane,$(LANE_RTL),$(LANE_METAL)/equivalence_fault/final_noscan.v,$(CELL_LIBS) $(MACRO_LIBS),clk_core,scan_en:0 scan_mode:0,scan_out,$(LANE)/stages,rst_core_n:0,32)
+	$(call equivalence_planted,$(LANE_METAL)/equivalence,$(METAL_LANE_RTL),$(LANE_METAL)/stages,$(EQUIVALENCE_FAULT_PINS))
 
 LANE_METAL_VIEW_LEF  := $(LANE_METAL)/chroma_lane.lef
 LANE_METAL_VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(LANE_METAL)/chroma_lane_$(corner).lib)
@@ -1223,6 +1269,99 @@ $(STAGE_METAL)/final.gds: $(STAGE_METAL)/metal.hash $(STAGE_ECO)/final.gds $(LAN
 	cp $(STAGE_METAL_RESULTS)/6_final.def $(STAGE_METAL)/final.def
 	cp $(STAGE_METAL_RESULTS)/6_final.v $(STAGE_METAL)/final.v
 	cp $(STAGE_METAL_RESULTS)/6_final.gds $@
+
+# ---------------------------------------------------------------------------
+# Release 1.3, second step: the scan-enable hold ECO.  Timed in shift,
+# scan_en reaches the SE pins near its port inside their hold window at both
+# levels, so a chain of buffers between each level's port and the port's old
+# loads delays it until every scan_en endpoint has 8 ps of hold slack at FF.
+# Only the new buffers are placed, and only the port net and the chain are
+# routed again.
+
+LANE_SCAN           := $(BUILD)/chroma_lane_scan
+STAGE_SCAN          := $(BUILD)/chroma_stage_scan
+LANE_SCAN_RESULTS   := $(LANE)/results/asap7/chroma_lane/scan
+STAGE_SCAN_RESULTS  := $(STAGE)/results/asap7/chroma_stage/scan
+SCAN_ECO_FILES      := flow/common/eco_scan_enable.tcl
+SCAN_ECO_MARGIN     := 8
+SCAN_ECO_BUFFER     := BUFx2_ASAP7_75t_L
+SCAN_ECO_CELLS      := 6
+
+# $(1) level, $(2) start database, $(3) results, $(4) libraries at FF, $(5) signal layers, $(6) clock layers
+define scan_eco
+	@mkdir -p $(BUILD)/$(1)_scan $(3)
+	@echo "Scan-enable ECO of $(1)"
+	ECO_LIBS="$(4)" ECO_DB=$(2) ECO_SDC=constraints/$(1)_shift.sdc ECO_OUT=$(3)/6_1_fill.odb \
+	ECO_REPORT=$(BUILD)/$(1)_scan/eco.txt ECO_MARGIN=$(SCAN_ECO_MARGIN) ECO_BUFFER=$(SCAN_ECO_BUFFER) \
+	ECO_MAX_CELLS=$(SCAN_ECO_CELLS) ECO_SIGNAL_LAYERS=$(5) ECO_CLOCK_LAYERS=$(6) ECO_LAYER_ADJUSTMENT=0.3 \
+	  $(PNR) flow/common/eco_scan_enable.tcl > $(BUILD)/$(1)_scan/eco.log 2>&1 || { tail -20 $(BUILD)/$(1)_scan/eco.log; exit 1; }
+	@grep "^eco:" $(BUILD)/$(1)_scan/eco.txt
+endef
+
+.PHONY: lane-scan-eco stage-scan-eco scan-eco-views lane-scan-equivalence lane-scan-equivalence-fault lane-scan-equivalence-planted
+
+lane-scan-eco: $(LANE_SCAN)/final.gds
+
+$(LANE_SCAN)/eco.hash: FORCE
+	$(call content_hash,$@,$(SCAN_ECO_FILES) constraints/chroma_lane_shift.sdc,$(SCAN_ECO_MARGIN) $(SCAN_ECO_BUFFER) $(SCAN_ECO_CELLS))
+
+$(LANE_SCAN)/final.gds: $(LANE_SCAN)/eco.hash $(LANE_METAL)/final.gds
+	$(call scan_eco,chroma_lane,$(LANE_METAL_RESULTS)/6_final.odb,$(LANE_SCAN_RESULTS),$(call corner_libs,FF) $(MACRO_LIBS),M2-M6,M4-M6)
+	for sdc in 5_route 6_1_fill 6_final; do cp $(LANE_RESULTS)/6_final.sdc $(LANE_SCAN_RESULTS)/$$sdc.sdc; done
+	$(LANE_ORFS) FLOW_VARIANT=scan do-6_report do-gds
+	cp $(LANE_SCAN_RESULTS)/6_final.def $(LANE_SCAN)/final.def
+	cp $(LANE_SCAN_RESULTS)/6_final.v $(LANE_SCAN)/final.v
+	cp $(LANE_SCAN_RESULTS)/6_final.gds $@
+
+# The same proof as for the metal layout, on the scan-enable ECO'd one
+lane-scan-equivalence: $(LANE_SCAN)/equivalence/passed
+
+$(LANE_SCAN)/equivalence/passed: $(LANE_SCAN)/final.gds $(LANE_METAL)/synth.v
+	@echo "Equivalence of the scan-enable ECO'd chroma_lane"
+	@mkdir -p $(LANE_SCAN)/equivalence
+	EQ_DB=$(LANE_SCAN_RESULTS)/6_final.odb EQ_NETLIST=$(LANE_SCAN)/equivalence/layout_noscan.v EQ_REMOVE_PORTS="scan_out*" EQ_DROP_CELLS="scan_lockup_* scan_out_gate_* scan_out_buffer_*" \
+	  $(PNR) flow/common/equivalence_netlist.tcl > $(LANE_SCAN)/equivalence/netlist.log 2>&1
+	sed 's/\bspare_c05_02_dffhqn_0 /\\u_fetch_pipe.dm_valid$$_DFFE_PP_ /' $(LANE_SCAN)/equivalence/layout_noscan.v > $(LANE_SCAN)/equivalence/final_noscan.v
+	test $$(grep -c 'u_fetch_pipe.dm_valid' $(LANE_SCAN)/equivalence/final_noscan.v) -eq 1
+	$(call equivalence_check,$(LANE_SCAN)/equivalence,chroma_lane,$(METAL_LANE_RTL),$(LANE_SCAN)/equivalence/final_noscan.v,$(CELL_LIBS) $(MACRO_LIBS),clk_core,scan_en:0 scan_mode:0,scan_out,$(LANE_METAL)/stages,rst_core_n:0,32)
+	touch $@
+
+lane-scan-equivalence-fault: $(LANE_SCAN)/equivalence/passed
+	$(call equivalence_fault,$(LANE_SCAN)/equivalence,lane-scan-equivalence-planted)
+
+lane-scan-equivalence-planted:
+	$(call equivalence_planted,$(LANE_SCAN)/equivalence,$(METAL_LANE_RTL),$(LANE_METAL)/stages,$(EQUIVALENCE_FAULT_PINS))
+
+LANE_SCAN_VIEW_LEF  := $(LANE_SCAN)/chroma_lane.lef
+LANE_SCAN_VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(LANE_SCAN)/chroma_lane_$(corner).lib)
+
+scan-eco-views: $(LANE_SCAN_VIEW_LEF) $(LANE_SCAN_VIEW_LIBS)
+
+# One session a corner; the abstract must hold release 1.1's pins and obstructions
+$(LANE_SCAN_VIEW_LEF) $(LANE_SCAN_VIEW_LIBS) &: $(LANE_SCAN)/final.gds $(LANE_VIEW_SDC) $(LANE_VIEW_LEF) scripts/same_abstract.py
+	@echo "Views of the scan-enable ECO'd chroma_lane"
+	@for corner in $(VIEW_CORNERS); do \
+	  case $$corner in SS) libs="$(call corner_libs,SS)";; TT) libs="$(call corner_libs,TT)";; FF) libs="$(call corner_libs,FF)";; esac; \
+	  VIEW_LIBS="$$libs $(MACRO_LIBS)" VIEW_DB=$(LANE_SCAN_RESULTS)/6_final.odb VIEW_SDC=$(LANE_VIEW_SDC) VIEW_FROM=final \
+	  VIEW_LIBRARY=chroma_lane_$$corner VIEW_LIB=$(LANE_SCAN)/chroma_lane_$$corner.lib VIEW_LEF=$(LANE_SCAN_VIEW_LEF) \
+	    $(PNR) flow/common/write_views.tcl > $(LANE_SCAN)/views_$$corner.log 2>&1 || { tail -20 $(LANE_SCAN)/views_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/same_abstract.py $(LANE_VIEW_LEF) $(LANE_SCAN_VIEW_LEF)
+
+stage-scan-eco: $(STAGE_SCAN)/final.gds
+
+$(STAGE_SCAN)/eco.hash: FORCE
+	$(call content_hash,$@,$(SCAN_ECO_FILES) constraints/chroma_stage_shift.sdc,$(SCAN_ECO_MARGIN) $(SCAN_ECO_BUFFER) $(SCAN_ECO_CELLS))
+
+$(STAGE_SCAN)/final.gds: $(STAGE_SCAN)/eco.hash $(STAGE_METAL)/final.gds $(LANE_SCAN_VIEW_LEF) $(LANE_SCAN_VIEW_LIBS)
+	$(call scan_eco,chroma_stage,$(STAGE_METAL_RESULTS)/6_final.odb,$(STAGE_SCAN_RESULTS),$(call corner_libs,FF) $(MACRO_LIBS) $(PROJECT_ROOT)/$(LANE_SCAN)/chroma_lane_FF.lib,M2-M7,M4-M7)
+	for sdc in 5_route 6_1_fill 6_final; do cp $(STAGE_RESULTS)/6_final.sdc $(STAGE_SCAN_RESULTS)/$$sdc.sdc; done
+	$(STAGE_ORFS) FLOW_VARIANT=scan LANE_VIEW_LEF=$(PROJECT_ROOT)/$(LANE_SCAN_VIEW_LEF) \
+	  LANE_VIEW_LIB=$(PROJECT_ROOT)/$(LANE_SCAN)/chroma_lane_SS.lib LANE_VIEW_FAST_LIB=$(PROJECT_ROOT)/$(LANE_SCAN)/chroma_lane_FF.lib \
+	  LANE_GDS=$(PROJECT_ROOT)/$(LANE_SCAN)/final.gds do-6_report do-gds
+	cp $(STAGE_SCAN_RESULTS)/6_final.def $(STAGE_SCAN)/final.def
+	cp $(STAGE_SCAN_RESULTS)/6_final.v $(STAGE_SCAN)/final.v
+	cp $(STAGE_SCAN_RESULTS)/6_final.gds $@
 
 # ---------------------------------------------------------------------------
 # Full sign-off: both levels rebuilt to GDS, the sign-off command on each,
@@ -1273,6 +1412,15 @@ METAL_SIGNOFF_INPUTS = $(call signoff_inputs,chroma_lane_metal,chroma_stage_meta
                        LANE_SIM_NETLIST=$(LANE_METAL)/final.v STAGE_SIM_NETLIST=$(STAGE_METAL)/final.v \
                        LANE_SIM_PLAN=$(LANE_METAL_PLAN) STAGE_SIM_PLAN=$(STAGE_METAL_PLAN)
 
+# The own checks on the scan-enable ECO'd layouts, whose scan chains are the
+# metal layouts'
+SCAN_SIGNOFF_INPUTS = $(call signoff_inputs,chroma_lane_scan,chroma_stage_scan) \
+                      SIGNOFF_LANE=chroma_lane_scan SIGNOFF_STAGE=chroma_stage_scan \
+                      LANE_FINAL=$(LANE_SCAN)/final.def STAGE_FINAL=$(STAGE_SCAN)/final.def \
+                      LANE_FINAL_NETLIST=$(LANE_SCAN)/final.v STAGE_FINAL_NETLIST=$(STAGE_SCAN)/final.v \
+                      LANE_SIM_NETLIST=$(LANE_SCAN)/final.v STAGE_SIM_NETLIST=$(STAGE_SCAN)/final.v \
+                      LANE_SIM_PLAN=$(LANE_METAL_PLAN) STAGE_SIM_PLAN=$(STAGE_METAL_PLAN)
+
 # The command on each level, one at a time for memory and because the top
 # reads the partition's report, then the own checks.  Every step runs; the
 # summary names the ones that failed, and the target fails if any did.
@@ -1297,25 +1445,34 @@ define signoff_levels
 	@! grep -q -v -e ': pass$$' -e ': SIGNOFF PASS' $(SIGNOFF_OUT)/summary.txt
 endef
 
-.PHONY: signoff signoff-1.2 signoff-1.1 release-hashes
+.PHONY: signoff signoff-metal signoff-1.2 signoff-1.1 release-hashes
 
 # Release 1.3: both bases rebuilt, both ECOs of release 1.2, both metal ECOs,
-# and the metal configurations
-signoff: SIGNOFF_CHECKS += lane-metal-equivalence
-signoff: $(LANE_METAL)/final.gds $(LANE_METAL_VIEW_LEF) $(LANE_METAL_VIEW_LIBS) $(STAGE_METAL)/final.gds \
+# both scan-enable ECOs, and the scan-enable ECO configurations
+signoff: SIGNOFF_CHECKS += lane-scan-equivalence lane-scan-equivalence-fault
+signoff: $(LANE_SCAN)/final.gds $(LANE_SCAN_VIEW_LEF) $(LANE_SCAN_VIEW_LIBS) $(STAGE_SCAN)/final.gds \
          $(LANE_METAL)/synth.v $(STAGE_METAL)/synth.v release-hashes
+	$(call signoff_levels,chroma_lane_scan,chroma_stage_scan,$(SCAN_SIGNOFF_INPUTS))
+
+# Content hashes of the rebuilt layouts that the ECOs start from
+release-hashes: $(LANE_METAL)/final.def $(STAGE_METAL)/final.def
+	@mkdir -p $(SIGNOFF_OUT)
+	@sha256sum $(LANE)/final.def $(STAGE)/final.def $(LANE_ECO)/final.def $(STAGE_ECO)/final.def \
+	  $(LANE_METAL)/final.def $(STAGE_METAL)/final.def | tee $(SIGNOFF_OUT)/start_hashes.txt
+
+# The metal ECO's layouts, the base of the scan-enable ECO
+signoff-metal: SIGNOFF_CHECKS += lane-metal-equivalence lane-metal-equivalence-fault
+signoff-metal: $(LANE_METAL)/final.gds $(LANE_METAL_VIEW_LEF) $(LANE_METAL_VIEW_LIBS) $(STAGE_METAL)/final.gds \
+               $(LANE_METAL)/synth.v $(STAGE_METAL)/synth.v
 	$(call signoff_levels,chroma_lane_metal,chroma_stage_metal,$(METAL_SIGNOFF_INPUTS))
 
-# Content hashes of the rebuilt layouts that the metal ECOs start from
-release-hashes: $(LANE_ECO)/final.def $(STAGE_ECO)/final.def
-	@mkdir -p $(SIGNOFF_OUT)
-	@sha256sum $(LANE)/final.def $(STAGE)/final.def $(LANE_ECO)/final.def $(STAGE_ECO)/final.def | tee $(SIGNOFF_OUT)/start_hashes.txt
-
 # Release 1.2, the metal ECOs' base
+signoff-1.2: SIGNOFF_CHECKS += lane-eco-equivalence lane-eco-equivalence-fault
 signoff-1.2: $(LANE_ECO)/final.gds $(LANE_ECO_VIEW_LEF) $(LANE_ECO_VIEW_LIBS) $(STAGE_ECO)/final.gds
 	$(call signoff_levels,chroma_lane_eco,chroma_stage_eco,$(ECO_SIGNOFF_INPUTS))
 
 # Release 1.1, the ECOs' base
+signoff-1.1: SIGNOFF_CHECKS += lane-equivalence-final lane-equivalence-final-fault
 signoff-1.1: $(LANE)/final.gds $(LANE_VIEW_LEF) $(LANE_VIEW_LIBS) $(STAGE)/final.gds
 	$(call signoff_levels,chroma_lane,chroma_stage,$(SIGNOFF_SPEFS))
 

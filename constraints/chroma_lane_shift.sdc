@@ -23,8 +23,8 @@ foreach macro {fakeram_256x64 fakeram7_256x32 fakeregfile_32x46} {
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
 }
 
-# Hold shift and test mode on
-set_case_analysis 1 [get_ports scan_en]
+# Hold test mode on. The tester sets scan_mode once for a whole test session, so it stays constant here, while
+# scan_en is timed as an input below.
 set_case_analysis 1 [get_ports scan_mode]
 
 # Drive the inputs from a kit buffer. The timing views are written from a copy without this line, because a driver
@@ -89,4 +89,8 @@ budget_inputs $core [get_ports rst_core_n] [expr {0.40 * $core_period}]
 # Budget the scan chains
 set scan_budget [expr {0.40 * $core_period}]
 budget_inputs $core [get_ports scan_in*] $scan_budget
+
+# Time the scan enable to every SE and TE pin. It rises before the first shift edge and falls after the last,
+# and must settle before the next edge, the capture edge included.
+budget_inputs $core [get_ports scan_en] $scan_budget
 budget_outputs $core [get_ports scan_out*] $scan_budget

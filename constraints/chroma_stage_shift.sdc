@@ -19,8 +19,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Hold shift and test mode on
-set_case_analysis 1 [get_ports scan_en]
+# Hold test mode on. The tester sets scan_mode once for a whole test session, so it stays constant here, while
+# scan_en is timed as an input below.
 set_case_analysis 1 [get_ports scan_mode]
 
 # Drive the inputs from a kit buffer
@@ -71,6 +71,10 @@ budget_outputs $core [get_ports {mbist_done mbist_fail}] [expr {0.40 * $core_per
 # Budget the scan chains
 set scan_budget [expr {0.40 * $core_period}]
 budget_inputs $core [get_ports scan_in*] $scan_budget
+
+# Time the scan enable to every SE and TE pin. It rises before the first shift edge and falls after the last,
+# and must settle before the next edge, the capture edge included.
+budget_inputs $core [get_ports scan_en] $scan_budget
 budget_outputs $core [get_ports scan_out*] $scan_budget
 
 # Time both reset ports as inputs of their domains, which test mode drives straight from the ports
@@ -78,8 +82,9 @@ budget_inputs $core [get_ports rst_core_n] [expr {0.40 * $core_period}]
 budget_inputs $reg [get_ports rst_reg_n] [expr {0.40 * $reg_period}]
 
 # Drop the hold check of the functional crossings between the two clocks, which end on D pins. While scan_en is high
-# every flop loads its SI pin, so these paths carry nothing. The scan hops between the clocks end on SI pins behind
-# lockup latches and keep their checks.
+# every flop loads its SI pin, so these paths carry nothing, and a capture pulses one of the two clocks alone, so no
+# crossing launches at its capture edge (with both clocks in phase they miss hold by up to 0.3 ns). The scan hops
+# between the clocks end on SI pins behind lockup latches and keep their checks.
 foreach {from to} {clk_reg clk_core clk_core clk_reg} {
   set crossing_pins {}
   foreach pin [get_pins -of_objects [all_registers -clock $to -edge_triggered]] {
@@ -90,7 +95,8 @@ foreach {from to} {clk_reg clk_core clk_core clk_reg} {
   set_false_path -hold -from [get_clocks $from] -to $crossing_pins
 }
 
-# Drop the hold check from each reset port to the first stage of its synchronizer, for the same reason. The reset
-# reaches its domain through the test bypass, and those paths keep their checks.
+# Drop the hold check from each reset port to the first stage of its synchronizer. The tester holds both reset pins
+# steady through shift and capture, and the reset reaches its domain through the test bypass, whose paths keep their
+# checks.
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}] \
   -to [get_pins {u_reset_ctrl.u_core_sync.stage1*/D u_reset_ctrl.u_reg_sync.stage1*/D}]

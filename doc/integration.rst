@@ -181,7 +181,8 @@ falling edge and ``scan_out[k]`` changes half a shift cycle after the rising edg
 
 During test, hold ``scan_mode`` high. It replaces the synchronized resets by the reset pins and enables the scan
 outputs. Raise ``scan_en`` to shift, which makes every flop load its scan input and opens every clock gate, and
-lower it for capture. Outside test mode, with ``scan_mode`` low, each ``scan_out`` pin is held low by an AND gate
+lower it for capture. A capture pulses ``clk_core`` or ``clk_reg``, never both: with both in phase, the crossings
+between them miss hold. Hold both reset pins steady through shift and capture. Outside test mode, with ``scan_mode`` low, each ``scan_out`` pin is held low by an AND gate
 ahead of its port buffer, in the partitions and at the top alike.
 
 Port timing
@@ -202,14 +203,17 @@ ports                       clock        input delay                    output d
 ``mbist_done``,             clk_core     none                           40% (336.7 ps)
 ``mbist_fail``
 ``scan_in``                 clk_core     40% (336.7 ps)                 none
+``scan_en``                 clk_core     in ``shift`` only: 40% (4 ns)  none
 ``scan_out``                clk_core     none                           25% (210.4 ps)
 ``rst_core_n``              clk_core     bound of 841.75 ps, no hold    none
 ``rst_reg_n``               clk_reg      bound of 6.734 ns, no hold     none
 ==========================  ===========  =============================  =============================
 
 Each reset pin is bounded by one period of its clock to the first stage of its synchronizer, without a hold check.
-These budgets hold in the ``func`` and ``mbist`` modes. In ``shift`` every port keeps its share of the 10 ns period, the scan
-ports and both resets take 40% (4 ns), and the resets are timed as ordinary inputs. Every input is assumed to be
+These budgets hold in the ``func`` and ``mbist`` modes, in which ``scan_en`` is held low. In ``shift`` every port keeps
+its share of the 10 ns period, the scan ports and both resets take 40% (4 ns), and the resets are timed as ordinary
+inputs. ``scan_en`` is timed there to every SE and test-enable pin, so it must settle within that budget after each
+edge, the edge before a capture included, and must not change before the mean clock arrival. Every input is assumed to be
 driven by a ``BUFx4_ASAP7_75t_L`` and every output to load 4 fF. In the sign-off slack of release 1.1 (run
 clean-signoff-4) the worst setup path at SS in the ``func`` and ``mbist`` modes runs from the pin ``luma_hdr[96]`` into
 ``u_lane5``, at +13.3 ps. The worst output path has +54.3 ps of setup at SS there (``fetch_rsp_data[550]`` from

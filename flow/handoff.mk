@@ -10,12 +10,12 @@ HANDOFF_THREADS ?= 2
 HANDOFF_LEVELS  := chroma_lane chroma_stage
 HANDOFF_MODES   := func mbist shift
 
-# Release 1.3 hands off the metal ECO'd layouts and their sign-off outputs
-HANDOFF_LANE       = $(LANE_METAL)
-HANDOFF_LANE_DB    = $(LANE_METAL_RESULTS)/6_final.odb
-HANDOFF_STAGE      = $(STAGE_METAL)
-HANDOFF_STAGE_DB   = $(STAGE_METAL_RESULTS)/6_final.odb
-handoff_signoff    = $(SIGNOFF_OUT)/$(1)_metal
+# Release 1.3 hands off the scan-enable ECO'd layouts and their sign-off outputs
+HANDOFF_LANE       = $(LANE_SCAN)
+HANDOFF_LANE_DB    = $(LANE_SCAN_RESULTS)/6_final.odb
+HANDOFF_STAGE      = $(STAGE_SCAN)
+HANDOFF_STAGE_DB   = $(STAGE_SCAN_RESULTS)/6_final.odb
+handoff_signoff    = $(SIGNOFF_OUT)/$(1)_scan
 
 $(HANDOFF)/%: THREADS = $(HANDOFF_THREADS)
 

@@ -1,10 +1,10 @@
 # Test map and partition pins
 
 MAPS               := $(BUILD)/maps
-MAPS_LANE_NETLIST  ?= $(LANE_METAL)/final.v
-MAPS_LANE_DEF      ?= $(LANE_METAL)/final.def
-MAPS_STAGE_NETLIST ?= $(STAGE_METAL)/final.v
-MAPS_STAGE_DEF     ?= $(STAGE_METAL)/final.def
+MAPS_LANE_NETLIST  ?= $(LANE_SCAN)/final.v
+MAPS_LANE_DEF      ?= $(LANE_SCAN)/final.def
+MAPS_STAGE_NETLIST ?= $(STAGE_SCAN)/final.v
+MAPS_STAGE_DEF     ?= $(STAGE_SCAN)/final.def
 MAPS_CELL_LEFS      = $(filter-out %_tech_1x_201209.lef,$(LANE_LEFS))
 MAPS_LANE_SDCS      = $(foreach mode,func mbist shift,$(mode)=constraints/chroma_lane_$(mode).sdc)
 MAPS_SPARE_LANE_NETLIST  ?= $(MAPS_LANE_NETLIST)

@@ -96,8 +96,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 # Register names
 [[retimed]]
-registers = ["u_cclm_unit.*", "u_fetch_pipe.fetch_rsp_data*"]
-reason = "synthesis names each bit of the CCLM unit's register arrays by both array indices, where the RTL reader folds the inner index into the bit number, so their bits and the response bits that take them pair with nothing by name; the equivalence check of the routed netlist (make lane-equivalence-final) proves the partition equal to its RTL"
+registers = ["u_cclm_unit.delta_c*", "u_cclm_unit.describe3_positions*", "u_cclm_unit.difference*", "u_cclm_unit.division*", "u_cclm_unit.greater*", "u_cclm_unit.magnitude*", "u_cclm_unit.max_c*", "u_cclm_unit.max_y*", "u_cclm_unit.min_c*", "u_cclm_unit.min_y*", "u_cclm_unit.pick_c*", "u_cclm_unit.pick_y*", "u_cclm_unit.product*", "u_cclm_unit.quotient*", "u_cclm_unit.result*", "u_cclm_unit.rounding*", "u_cclm_unit.scaled*", "u_cclm_unit.segment_index*", "u_cclm_unit.shift_k*", "u_cclm_unit.shift_s*", "u_cclm_unit.shift_v*", "u_cclm_unit.slope*", "u_cclm_unit.slot_sample*", "u_cclm_unit.slot_segment*", "u_cclm_unit.sticky*"]
+reason = "synthesis names each bit of the CCLM unit's register arrays by both array indices, where the RTL reader folds the inner index into the bit number, so these registers pair with nothing by name; the equivalence check of this configuration's routed netlist (make lane-equivalence-final, which make signoff-1.1 runs) proves the partition equal to its RTL"
 
 [[allow]]
 what = "latch"

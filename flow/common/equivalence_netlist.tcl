@@ -44,6 +44,12 @@ while {$changed} {
       continue
     }
     if {[drives_nothing $inst]} {
+      # Free the kept tie nets of unused spare cells, which the database will not disconnect
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          [$iterm getNet] setDoNotTouch 0
+        }
+      }
       $inst setDoNotTouch 0
       odb::dbInst_destroy $inst
       incr dropped

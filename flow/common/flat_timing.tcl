@@ -271,6 +271,21 @@ foreach check [setting FLAT_CHECKS {setup hold}] {
   report_checks -path_delay $side -digits 1
 }
 
+# Read the scan enable's own paths in the mode that times it, down to every SE and test-enable pin
+if {$mode in [setting FLAT_ENABLE_MODES shift] && [llength [get_ports -quiet scan_en]]} {
+  foreach check [setting FLAT_CHECKS {setup hold}] {
+    set side [dict get {setup max hold min} $check]
+    set paths [find_timing_paths -path_delay $side -from [get_ports scan_en] -group_path_count 1]
+    if {[llength $paths] == 0} {
+      problem "no $check path from scan_en is timed in $mode"
+      continue
+    }
+    set path [lindex $paths 0]
+    say [format "scan_en %s worst slack %.1f ps at %s" $check [get_property $path slack] \
+           [get_full_name [get_property $path endpoint]]]
+  }
+}
+
 # Time the outputs again without the common-path credit. An output budget counts from a reference flop inside the
 # block, and the clock path that the launching flop shares with it earns a credit that the chip's capture flop
 # does not get, so in the functional modes each output must also meet its budget with that credit turned off.
