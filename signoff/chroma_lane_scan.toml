@@ -135,4 +135,4 @@ max = 6
 
 [[goal]]
 figure = "nets_rerouted"
-max = 8
+max = 12

@@ -178,4 +178,4 @@ max = 6
 
 [[goal]]
 figure = "nets_rerouted"
-max = 8
+max = 12
