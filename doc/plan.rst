@@ -487,23 +487,23 @@ Scan-enable hold ECO
 --------------------
 
 Timed in ``shift`` with an input budget, ``scan_en`` reaches the SE pins nearest its port inside their hold window at
-both levels: those flops are clocked later than the mean clock arrival that the budget counts from, and the first
-buffer of the enable's tree sits next to the port. The metal ECO cannot mend this, because every net that would lose
-a pin (the port net and the first buffers' nets) is wired on M5 and above. Release 1.3 therefore ends with a second
-ECO on the metal layouts, a script that adds a chain of ``BUFx2_ASAP7_75t_L`` between each level's ``scan_en`` port
-and the port's old loads, one buffer a round, until every ``scan_en`` endpoint has 8 ps of hold slack at FF in
-``shift``. The chain drives the old loads together, so the enable's tree keeps its balance, and the tree's delay
-before its first buffer grows by the chain's. The chain is placed at the middle of those loads with every other cell
-locked. The port net and the chain's nets are routed again, on M2 to M6 in the partition and M2 to M7 at the top, and
-the router may reroute a few neighbouring nets to clear its own conflicts (five at the top in the development run scan-dev-1,
-two clock nets among them, and none in the partition). The flow's report and stream steps finish a variant of their own (``scan``), and each level has its own
-sign-off configuration (``signoff/chroma_lane_scan.toml``, ``signoff/chroma_stage_scan.toml``).
+both levels: those flops are clocked later than the mean clock arrival that the budget counts from, and the first buffer
+of the enable's tree sits next to the port. The metal ECO cannot mend this, because every net that would lose a pin (the
+port net and the first buffers' nets) is wired on M5 and above. Release 1.3 therefore ends with a second ECO on the
+metal layouts, a script that adds a chain of ``BUFx2_ASAP7_75t_L`` between each level's ``scan_en`` port and the port's
+old loads, one buffer a round, until every ``scan_en`` endpoint has 8 ps of hold slack at FF in ``shift``. The chain
+drives the old loads together, so the enable's tree keeps its balance, and the tree's delay before its first buffer
+grows by the chain's. The chain is placed at the middle of those loads with every other cell locked. The port net and
+the chain's nets are routed again, on M2 to M6 in the partition and M2 to M7 at the top, and the router may reroute a
+few neighbouring nets to clear its own conflicts (five at the top in the development run scan-dev-1, two clock nets
+among them, and none in the partition). The flow's report and stream steps finish a variant of their own (``scan``), and
+each level has its own sign-off configuration (``signoff/chroma_lane_scan.toml``, ``signoff/chroma_stage_scan.toml``).
 
-No start cell may move, be removed or be resized. The bounds are 6 added cells (the chain's limit) and 12 rerouted
-nets in each level: the port net, up to six chain nets and up to five neighbours.
+No start cell may move, be removed or be resized. The bounds are 6 added cells (the chain's limit) and 12 rerouted nets
+in each level: the port net, up to six chain nets and up to five neighbours.
 
-The hold ECO of release 1.1's top reads the shift constraints with ``scan_en`` held high, as they stood when that
-layout was made, so that ``make`` rebuilds release 1.1's layouts and every later ECO starts from the same database.
+The hold ECO of release 1.1's top reads the shift constraints with ``scan_en`` held high, as they stood when that layout
+was made, so that ``make`` rebuilds release 1.1's layouts and every later ECO starts from the same database.
 
 Verification
 ------------

@@ -97,6 +97,13 @@ scheme = "qualified"
 from = ["u_reg_target.access_write", "u_reg_target.access_addr", "u_reg_target.access_wdata", "u_reg_file.access_rdata"]
 reason = "held stable by the four-phase handshake while the synchronized request or acknowledge that loads it is high"
 
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*_end"]
+to = ["scan_out"]
+modes = ["shift"]
+reason = "in shift the tester runs clk_core and clk_reg in phase and the constraints time them together; each chain's last lockup latch, on the register clock's tree, launches at the falling edge into its scan_out port, which the output budget times against the core clock"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
