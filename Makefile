@@ -1528,5 +1528,23 @@ metal-pictures: $(LANE_METAL)/final.def $(STAGE_METAL)/final.def
 	PICTURE_AREA="$(STAGE_METAL_AREA)" PICTURE_PNG=runs/chroma_stage_metal.png \
 	  openroad -gui -exit -no_init -threads $(THREADS) flow/common/picture_marked.tcl > $(STAGE_METAL)/picture.log 2>&1
 
+# Pictures of the scan-enable ECO: its buffers in red, the port net and the
+# chain's nets highlighted, around each level's chain
+LANE_SCAN_AREA  := 60 40 100 120
+STAGE_SCAN_AREA := 90 755 130 780
+scan_nets        = scan_en $(shell sed -n 's/^ *- \(scan_en_delay_net_[0-9]*\) .*/\1/p' $(1))
+
+.PHONY: scan-pictures
+scan-pictures: $(LANE_SCAN)/final.def $(STAGE_SCAN)/final.def
+	@mkdir -p runs
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=500 PICTURE_LEFS="$(LANE_LEFS)" PICTURE_DEF=$(LANE_SCAN)/final.def \
+	PICTURE_MARKS="scan_en_delay_* red" PICTURE_MARK_SIZE=8 PICTURE_NETS=0 PICTURE_HIGHLIGHT="$(call scan_nets,$(LANE_SCAN)/final.def)" \
+	PICTURE_AREA="$(LANE_SCAN_AREA)" PICTURE_PNG=runs/chroma_lane_scan.png \
+	  openroad -gui -exit -no_init -threads $(THREADS) flow/common/picture_marked.tcl > $(LANE_SCAN)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=1000 PICTURE_LEFS="$(STAGE_LEFS)" PICTURE_DEF=$(STAGE_SCAN)/final.def \
+	PICTURE_MARKS="scan_en_delay_* red" PICTURE_MARK_SIZE=8 PICTURE_NETS=0 PICTURE_HIGHLIGHT="$(call scan_nets,$(STAGE_SCAN)/final.def)" \
+	PICTURE_AREA="$(STAGE_SCAN_AREA)" PICTURE_PNG=runs/chroma_stage_scan.png \
+	  openroad -gui -exit -no_init -threads $(THREADS) flow/common/picture_marked.tcl > $(STAGE_SCAN)/picture.log 2>&1
+
 include flow/handoff.mk
 include scripts/maps.mk

@@ -92,6 +92,12 @@ stage-metal-1               8be5f6b    metal ECO on the     +10.1     0         
                                        release 1.2 top,                                                              nets rerouted; flat
                                        sign-off                                                                      setup +8.7 ps, hold
                                                                                                                      +7.0 ps
+scan-dev-1 (partition)      90f7af8+   scan-enable ECO on   +20.8     0          +8.0 (FF)    none            0      3 buffers, 4 nets
+                                       the metal lane,                                                               rerouted; before it
+                                       ``--only`` sign-off                                                           -8.6 ps shift hold
+scan-dev-1 (top)            90f7af8+   scan-enable ECO on   +9.8      0          +6.8 (FF)    none            0      3 buffers, 9 nets
+                                       the metal top,                                                                rerouted; before it
+                                       ``--only`` sign-off                                                           -24.8 ps shift hold
 ==========================  =========  ===================  ========  =========  ===========  ==============  =====  ====================
 
 Run lane-synth-ds4 synthesized a copy of the frozen RTL with ``DS_WIDTH`` set to 4, only to size that setting. It
