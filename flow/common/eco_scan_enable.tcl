@@ -154,6 +154,11 @@ foreach net_name [lsort -unique $touched] {
 global_route -end_incremental
 detailed_route -droute_end_iter 64
 filler_placement $fillers
+
+# Tie the supply pins of the new cells and fillers.  The metal layout was read back from DEF, which keeps no
+# connection rules of the grid.
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 
 eco_extract
