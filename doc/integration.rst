@@ -13,7 +13,9 @@ buffers, which its setup ECO swaps to SLVT; its timing figures are named where t
 on the layouts of release 1.1, the register FAILSUM with its 14 flops in the north strip and spare cells in both
 levels for metal-only fixes (plan, section ECOs of release 1.2; the spare map lists each spare). Its figures come from
 its release run clean-signoff-5 (commit 17b6513, tag v1.2) where they are named; its ECO'd layouts equal those of the
-stage run stage-eco-1.
+stage run stage-eco-1. Release 1.3 adds PARAMS bit 158 and CONTROL bit 1 in metal from those spares, and three
+buffers behind each level's ``scan_en`` port by a second ECO (plan, sections Metal ECO of release 1.3 and Scan-enable
+hold ECO). Its release run is clean-signoff-7 (commit 222c9e9, tag v1.3).
 
 Clocks
 ------
@@ -23,18 +25,20 @@ The two clocks are asynchronous to each other. Each enters at one pin and is buf
 =============  =========  =====  =====  ===================  ==============================================
 clock          period     edge   layer  pin centre (um)      mean insertion delay at registers (SS, FF)
 =============  =========  =====  =====  ===================  ==============================================
-``clk_core``   841.75 ps  east   M4     (249.222, 389.388)   427.7 ps and 264.9 ps at the top's own
+``clk_core``   841.75 ps  east   M4     (249.222, 389.388)   428.0 ps and 265.1 ps at the top's own
                                                              registers, 420.9 to 442.5 ps and 258.2 to
                                                              279.8 ps in the six partitions
 ``clk_reg``    6.734 ns   north  M5     (117.036, 779.718)   85.8 ps and 50.6 ps
 =============  =========  =====  =====  ===================  ==============================================
 
-The insertion delays come from the clock report (``make clock-report``) on the ECO'd layouts of release 1.2 and the
-sign-off command's parasitics of them, in the release run clean-signoff-5 (runs: Clean-checkout sign-off), whose
-clock tree is release 1.1's with the 14 FAILSUM flops added. The ``clk_reg`` figures come from the same report with
-``CLOCK_NAME=clk_reg`` in the environment, run after the release run on its files (the partition has no ``clk_reg``,
-so its half of that report fails with "no clock clk_reg" and is not used); the command's mean ``clk_reg`` arrival in
-the release run is 86.1 ps at SS and 50.5 ps at FF.
+The ``clk_core`` insertion delays come from the clock report (``make clock-report``) on the layouts of release 1.3 and
+the sign-off command's parasitics of them, in the release run clean-signoff-7 (runs: Clean-checkout sign-off), whose
+clock tree is release 1.1's with the 14 FAILSUM flops of release 1.2 and the metal ECO's flag added; the scan-enable
+ECO's router rerouted two clock nets of the top and moved the top's means by 0.3 ps and 0.2 ps against release 1.2.
+The ``clk_reg`` figures come from the same report of release 1.2 (clean-signoff-5) with ``CLOCK_NAME=clk_reg`` in the
+environment, run after that release run on its files (the partition has no ``clk_reg``, so its half of that report
+fails with "no clock clk_reg" and is not used); the command's mean ``clk_reg`` arrival there is 86.1 ps at SS and
+50.5 ps at FF.
 Port budgets count from the mean clock arrival at the block's registers, so your tree must deliver ``clk_core`` to
 the pin early by the insertion delay relative to the registers that exchange data with the block. Note that the
 insertion delay moves by about 160 ps between SS and FF, which your own tree must track or your budgets must cover.

@@ -355,3 +355,98 @@ and +6.9 ps, the top-alone reading of the output path to ``fetch_rsp_data[550]``
 which flat timing reads at +24.9 ps, or +1.8 ps without the common-path credit explained above. The partition's timing views
 were written one corner a session. The SRAM views are typical only, so every timing view that rests on them is an
 estimate, as the manifest says.
+
+clean-signoff-6 (commit 1e51be0)
+--------------------------------
+
+The first release run of release 1.3, ``make signoff THREADS=6 SIGNOFF_THREADS=10 RECORD=1`` from a fresh clone of
+commit 1e51be0 with the lock folder beside it. A start at commit 02f315f had been stopped after five minutes, when the
+development run scan-dev-1 found the top's first bound of 8 rerouted nets too low (runs/eco.rst, Scan-enable hold
+ECO). clean-signoff-6 rebuilt every layout, the scan-enable ECO's DEFs included, with the content hashes of
+scan-dev-1, and the partition's run then gave SIGNOFF FAIL on one check::
+
+  FAIL  grid         6 of 7 items passed, 145 s
+          fail pins: 129946 supply pins are on no net of their kind (global_connect ties cells that were added late): FIL
+
+The fillers that the scan-enable ECO put back had no supply: the metal layouts come back from DEF without the grid's
+connection rules. The run was stopped while the top's run was starting. Commit 222c9e9 gives the ECO script the two
+rules again.
+
+clean-signoff-7 (commit 222c9e9, release 1.3)
+---------------------------------------------
+
+The run started at 11:38 on 2026-12-26 from a fresh clone of commit 222c9e9, with ``build/`` a link to an empty folder
+and the lock folder beside the clone, as ``make signoff THREADS=6 SIGNOFF_THREADS=10 RECORD=1``. It took 1 hour 19
+minutes (4,766 s) and ended with exit 0. The largest single process took 9.6 GB of memory; the machine's used memory,
+sampled every 60 s, peaked at 30.6 GB with a development DRC run of the top beside it. ``RECORD=1`` let the command
+write the first rows of the two new configurations into runs/signoff.csv, so ``record`` reads not applicable at both
+levels; those rows are committed, and the checkout was otherwise clean.
+
+The rebuilt DEFs have the content hashes of the earlier releases: ``a8530af84354`` and ``152ef989e07a`` (release 1.1),
+``5acc9e303472`` and ``6732007543fa`` (release 1.2), ``a8cacc5b051d`` and ``19e3e6c2c80c`` (the metal ECO), partition
+first. The scan-enable ECO gives ``493fa70f9114`` and ``33effb507a57``.
+
+::
+
+  chroma_lane_scan: SIGNOFF PASS (exit 0)
+  chroma_stage_scan: SIGNOFF PASS (exit 0)
+  check-layout-lane: pass
+  check-layout-stage: pass
+  check-vt-final: pass
+  stage-ir-spread: pass
+  check-ir-sum: pass
+  lane-scan-shift: pass
+  stage-scan-shift: pass
+  four-state: pass
+  stage-four-state: pass
+  flat-timing: pass
+  clock-report: pass
+  lane-scan-equivalence: pass
+  lane-scan-equivalence-fault: pass
+
+``chroma_lane_scan`` gives SIGNOFF PASS with 29 checks passed (not applicable: antenna, rebuilt, levels, faults,
+record), and ``chroma_stage_scan`` SIGNOFF PASS with 31 (not applicable: antenna, rebuilt, record). The partition:
+setup +20.8 ps at SS, hold +8.0 ps at FF, drop 0.57% on VDD and 0.66% on VSS, 115.9 mW, 55,552 placed cells,
+coverage 99.9% of lines and 99.5% of branches, mutants 87% and 95% (control), gatesim 24 of 24, [frozen] 6 of 6 with 3
+cells added and 4 nets rerouted. The top: setup +9.8 ps at SS, hold +6.8 ps at FF, drop 1.68% on VDD and 1.55% on VSS,
+697.9 mW with the six partitions, coverage 99.9% and 99.4%, mutants 90% and 100%, gatesim 24 of 24, planted faults
+10 of 10, [frozen] 6 of 6 with 3 cells added and 9 nets rerouted, and ``crossings`` with the shift entry of each
+chain's last lockup latch. The worst hold in ``shift`` is a functional path's at both levels (+8.0 ps and +6.8 ps at
+FF), no longer ``scan_en``'s.
+
+Flat timing across both levels:
+
+::
+
+  mode   corner parasitics clocks      setup WNS    setup TNS   hold WNS     hold TNS violations  result
+  func   SS     extracted  propagated        8.7          0.0       16.4          0.0          0  PASS
+  mbist  SS     extracted  propagated        8.7          0.0       16.4          0.0          0  PASS
+  shift  SS     extracted  propagated     1153.4          0.0       16.4          0.0          0  PASS
+  func   FF     extracted  propagated          -            -        6.9          0.0          0  PASS
+  mbist  FF     extracted  propagated          -            -        6.9          0.0          0  PASS
+  shift  FF     extracted  propagated          -            -        6.9          0.0          0  PASS
+
+  flat: scan_en setup worst slack 4184.4 ps at u_lane3/u_wb_port.u_corner_store.component[1].u_column_gate.u_icg/SE
+  flat: scan_en hold worst slack 52.7 ps at u_reg_file.access_rdata[7]$_DFFE_PP_/SE      (SS)
+  flat: scan_en hold worst slack 24.2 ps at u_reg_file.access_rdata[7]$_DFFE_PP_/SE      (FF)
+
+The outputs without the common-path credit read +2.1 ps at worst (``fetch_rsp_data[550]``, +13.4 ps with it), as on
+the metal layouts. The clock report passes at both corners: the top's own 256 ``clk_core`` flops at a mean of
+428.0 ps at SS (265.1 ps at FF), the partitions' means 7.1 ps before to 14.5 ps after them at SS. The own solver reads
+the top's drop at 1.13% on VDD and 1.01% on VSS, and the sums over both levels are 1.70% and 1.67%. The SLVT share is
+2.9% of both levels' cells (1,591 of the partition's 55,552 and 342 of the top's 9,124). The scan shift runs pass:
+the partition's 8 chains of 1,699 to 1,701 flops and the top's 8 chains of 10,234 to 10,249. The partition's proof of
+its layout ended EQUIVALENT, and found the planted wiring fault.
+
+Not run in this run: the release configurations of the metal ECO (``make signoff-metal``), release 1.2 and 1.1. Their
+shift hold misses are measured in scan-dev-1 and listed in signoff/pending.
+
+Hand-off of release 1.3
+-----------------------
+
+The tag v1.3 was set on commit 222c9e9 after the run and fetched into its checkout, and runs/signoff.csv there was
+restored to the commit's. ``make handoff HANDOFF_RUN=clean-signoff-7`` wrote the 28 files and the manifest in about a
+minute, from the scan-enable ECO's layouts and the sign-off outputs of its configurations. The manifest names the
+commit as v1.3 and the run as clean-signoff-7. Its constraint check read each of the six SDCs back without an error:
+the partition's functional SDC reads +22.6 ps of setup and +7.9 ps of hold, its shift SDC +776.9 ps and +7.9 ps, and
+the top's +0.9 ps and +6.9 ps in ``func`` and +1,104.9 ps and +6.9 ps in ``shift``.

@@ -469,6 +469,11 @@ and its new lines read::
 and ``make flat-timing-fault`` failed on its new planted fault (``scan_en`` held high again: ``no setup path from
 scan_en is timed in shift``) as on the six others.
 
+The first release attempt (clean-signoff-6, below in Clean-checkout sign-off) then failed the partition's ``grid``
+check: 129,946 supply pins of fillers on no net. The metal layouts are read back from DEF, which keeps no connection
+rules of the grid, so the ECO's ``global_connect`` tied nothing. The script now gives the floorplan's two rules again
+(commit 222c9e9), and ``grid`` passed 7 of 7 at both levels.
+
 The top's hold drops on D pins in shift were tried out of the constraints too: 151 endpoints then missed hold, by up
 to -303.6 ps at SS, on the crossings between the two clocks, which launch at the same edge when both pulse together.
 The drops stay, and the integration notes require a capture to pulse one of the two clocks.

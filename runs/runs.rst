@@ -98,6 +98,13 @@ scan-dev-1 (partition)      90f7af8+   scan-enable ECO on   +20.8     0         
 scan-dev-1 (top)            90f7af8+   scan-enable ECO on   +9.8      0          +6.8 (FF)    none            0      3 buffers, 9 nets
                                        the metal top,                                                                rerouted; before it
                                        ``--only`` sign-off                                                           -24.8 ps shift hold
+clean-signoff-6             1e51be0    ``make signoff``,    +20.8     0          +8.0 (FF)    none            0      partition failed
+                                       stopped after the                                                             grid: fillers of the
+                                       partition                                                                     ECO without supply
+clean-signoff-7             222c9e9    ``make signoff``,    +9.8      0          +6.8 (FF)    none            0      release 1.3; every
+                                       SIGNOFF PASS on                                                               earlier layout rebuilt
+                                       both scan-enable                                                              unchanged, every own
+                                       ECO configurations                                                            check passed
 ==========================  =========  ===================  ========  =========  ===========  ==============  =====  ====================
 
 Run lane-synth-ds4 synthesized a copy of the frozen RTL with ``DS_WIDTH`` set to 4, only to size that setting. It
@@ -114,4 +121,5 @@ and 9 used the scripts of the commit that follows 39f10a1.
 Records: lane placement (Lane placement at the real clock), top placement (Top placement), lane routing (Lane clock
 tree, routing and sign-off), top routing (Top clock tree, routing and sign-off), testbench and mutants (Testbench and
 mutant runs), the clean-checkout runs (Clean-checkout sign-off), and the sign-off output of releases 1.0, 1.1 and 1.2
-(clean-signoff-2, clean-signoff-4 and clean-signoff-5) and of clean-signoff-3 (Sign-off excerpts).
+(clean-signoff-2, clean-signoff-4 and clean-signoff-5) and of clean-signoff-3 (Sign-off excerpts), and release 1.3's
+(clean-signoff-7).

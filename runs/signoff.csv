@@ -50,6 +50,23 @@ chroma_lane_metal,setup_slack_ns,0.020782
 chroma_lane_metal,synth_cells,38640
 chroma_lane_metal,timed_endpoints,86024
 chroma_lane_metal,wire_length_um,406220
+chroma_lane_scan,bench_ctu_luma_cycles,512
+chroma_lane_scan,bench_cycles,13351
+chroma_lane_scan,bench_fetch_cycles_per_response,1
+chroma_lane_scan,bench_fetch_latency_cycles,6
+chroma_lane_scan,bench_mbist_cycles,2708
+chroma_lane_scan,cell_area_um2,9155.53
+chroma_lane_scan,core_area_um2,27411.3
+chroma_lane_scan,die_area_um2,28175.6
+chroma_lane_scan,excepted_endpoints,0
+chroma_lane_scan,exceptions,3
+chroma_lane_scan,hold_slack_ns,0.00796
+chroma_lane_scan,period_ns,0.84175
+chroma_lane_scan,power_mw,115.906
+chroma_lane_scan,setup_slack_ns,0.020782
+chroma_lane_scan,synth_cells,38640
+chroma_lane_scan,timed_endpoints,99840
+chroma_lane_scan,wire_length_um,406221
 chroma_stage,bench_ctu_luma_cycles,512
 chroma_stage,bench_cycles,13287
 chroma_stage,bench_fetch_cycles_per_response,1
@@ -104,3 +121,21 @@ chroma_stage_metal,setup_slack_ns,0.010071
 chroma_stage_metal,synth_cells,1357
 chroma_stage_metal,timed_endpoints,15023
 chroma_stage_metal,wire_length_um,151572
+chroma_stage_scan,bench_ctu_luma_cycles,512
+chroma_stage_scan,bench_cycles,13351
+chroma_stage_scan,bench_fetch_cycles_per_response,1
+chroma_stage_scan,bench_fetch_latency_cycles,6
+chroma_stage_scan,bench_mbist_cycles,2708
+chroma_stage_scan,cell_area_um2,977.647
+chroma_stage_scan,core_area_um2,193256
+chroma_stage_scan,die_area_um2,194366
+chroma_stage_scan,excepted_endpoints,698
+chroma_stage_scan,exceptions,14
+chroma_stage_scan,hold_slack_ns,0.006843
+chroma_stage_scan,max_delays_ns,7.57575
+chroma_stage_scan,period_ns,0.84175
+chroma_stage_scan,power_mw,697.944
+chroma_stage_scan,setup_slack_ns,0.009798
+chroma_stage_scan,synth_cells,1357
+chroma_stage_scan,timed_endpoints,15371
+chroma_stage_scan,wire_length_um,151591

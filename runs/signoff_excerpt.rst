@@ -1,6 +1,95 @@
 Sign-off excerpts
 =================
 
+Release 1.3, clean-signoff-7
+----------------------------
+
+Lines copied from the sign-off command's output (signoff 1.6d) of run clean-signoff-7, ``make signoff`` from a clean
+checkout of commit 222c9e9 (release 1.3, runs/clean_signoff.rst); notes are left out except those of [frozen],
+nothing else is edited, and long lines are cut at 150 characters.
+
+Partition, ``signoff run signoff/chroma_lane_scan.toml -D build=build -j 10 --out build/signoff/chroma_lane_scan --record``:
+
+::
+
+  PASS  lock         1 of 1 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 31 s
+  PASS  size         2 of 2 items passed, 43 s
+  PASS  structure    7 of 7 items passed, 49 s
+  PASS  grid         7 of 7 items passed, 64 s
+  PASS  frozen       6 of 6 items passed, 190 s
+  PASS  equiv        6 of 6 items passed, 190 s
+  PASS  crossings    6 of 6 items passed, 204 s
+  PASS  design       14 of 14 items passed, 205 s
+  PASS  parasitics   3 of 3 items passed, 241 s
+  PASS  electrical   19 of 19 items passed, 242 s
+  PASS  corners      14 of 14 items passed, 245 s
+  PASS  macros       15 of 15 items passed, 247 s
+  PASS  bench        15 of 15 items passed, 251 s
+  PASS  slack        54 of 54 items passed, 252 s
+  PASS  lvs          7 of 7 items passed, 280 s
+  PASS  coverage     3 of 3 items passed, 317 s
+  PASS  routing      6 of 6 items passed, 428 s
+  PASS  exceptions   3 of 3 items passed, 688 s
+  PASS  constrained  26 of 26 items passed, 690 s
+  PASS  clocks       15 of 15 items passed, 690 s
+  PASS  sdc          29 of 29 items passed, 690 s
+  PASS  power        3 of 3 items passed, 918 s
+  PASS  drc          3 of 3 items passed, 958 s
+  PASS  ir           2 of 2 items passed, 1017 s
+  PASS  gatesim      24 of 24 items passed, 1042 s
+  PASS  mutants      2 of 2 items passed, 1138 s
+  PASS  rtl          7 of 7 items passed, 1278 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        9 of 9 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  figures: bench_ctu_luma_cycles=512 bench_fetch_cycles_per_response=1 bench_fetch_latency_cycles=6 bench_cycles=13351 bench_mbist_cycles=2708 synth_cel
+  SIGNOFF PASS chroma_lane_scan: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Top, ``signoff run signoff/chroma_stage_scan.toml -D build=build -j 10 --out build/signoff/chroma_stage_scan --record``:
+
+::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         1 of 1 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  parasitics   3 of 3 items passed, 29 s
+  PASS  size         2 of 2 items passed, 32 s
+  PASS  placement    4 of 4 items passed, 32 s
+  PASS  structure    7 of 7 items passed, 32 s
+  PASS  slack        54 of 54 items passed, 32 s
+  PASS  electrical   19 of 19 items passed, 33 s
+  PASS  frozen       6 of 6 items passed, 38 s
+  PASS  corners      14 of 14 items passed, 38 s
+  PASS  crossings    12 of 12 items passed, 45 s
+  PASS  design       14 of 14 items passed, 45 s
+  PASS  grid         7 of 7 items passed, 92 s
+  PASS  rtl          6 of 6 items passed, 209 s
+  PASS  equiv        6 of 6 items passed, 209 s
+  PASS  clocks       24 of 24 items passed, 235 s
+  PASS  bench        16 of 16 items passed, 253 s
+  PASS  exceptions   3 of 3 items passed, 272 s
+  PASS  constrained  26 of 26 items passed, 288 s
+  PASS  macros       7 of 7 items passed, 323 s
+  PASS  gatesim      24 of 24 items passed, 329 s
+  PASS  sdc          30 of 30 items passed, 331 s
+  PASS  power        4 of 4 items passed, 331 s
+  PASS  routing      6 of 6 items passed, 336 s
+  PASS  coverage     3 of 3 items passed, 366 s
+  PASS  ir           2 of 2 items passed, 438 s
+  PASS  lvs          7 of 7 items passed, 552 s
+  PASS  mutants      2 of 2 items passed, 755 s
+  PASS  drc          3 of 3 items passed, 1783 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        10 of 10 items passed, 0 s
+  PASS  faults       10 of 10 items passed, 1117 s
+  N/A   record       18 figures were written to runs/signoff.csv, not compared
+  figures: bench_ctu_luma_cycles=512 bench_fetch_cycles_per_response=1 bench_fetch_latency_cycles=6 bench_cycles=13351 bench_mbist_cycles=2708 synth_cel
+  SIGNOFF PASS chroma_stage_scan: 31 passed; not applicable: antenna, rebuilt, record
+
 Release 1.2, clean-signoff-5
 ----------------------------
 
