@@ -474,6 +474,9 @@ check: 129,946 supply pins of fillers on no net. The metal layouts are read back
 rules of the grid, so the ECO's ``global_connect`` tied nothing. The script now gives the floorplan's two rules again
 (commit 222c9e9), and ``grid`` passed 7 of 7 at both levels.
 
+After the release run, ``--only slack,record`` on ``chroma_lane_metal`` read ``slack`` as OPEN, each shift hold miss
+matched by its signoff/pending row, and ``record`` passed 4 of 4 against that configuration's committed rows.
+
 The top's hold drops on D pins in shift were tried out of the constraints too: 151 endpoints then missed hold, by up
 to -303.6 ps at SS, on the crossings between the two clocks, which launch at the same edge when both pulse together.
 The drops stay, and the integration notes require a capture to pulse one of the two clocks.
